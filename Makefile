@@ -4,9 +4,25 @@ SHELL := /bin/bash
 PYTHON ?= python3
 VERILATOR_THREADS ?= 4
 
+# Stage inputs by content
+# A stage depends on a stamp that holds the checksums of its inputs and is
+# rewritten only when they change, so a new date alone redoes nothing.
+STAMPS = build/stamps
+
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
 include Makefile.flow
 include Makefile.check
 include Makefile.top
+include Makefile.xreset
 
 .DEFAULT_GOAL := all
 

@@ -16,6 +16,9 @@ signoff lock
 signoff run signoff/bnd_carrier.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/carrier_function"
 signoff run signoff/bnd_top.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/top_function"
 
+# four-state reset check and its self-test
+make xreset xreset-selftest
+
 # partition flow through global placement
 make carrier-place NUM_CORES="$jobs"
 make carrier-check
@@ -24,7 +27,7 @@ make targets-selftest
 
 # constraints and taps before routing
 signoff run signoff/bnd_carrier.toml -j "$jobs" --early build/flow/bnd_carrier/3_place.odb
-make top-synth
+make top-synth CARRIER_DB=build/flow/bnd_carrier/3_place.odb CARRIER_SPEF=
 signoff run signoff/bnd_top.toml -j "$jobs" --early build/flow/bnd_top/1_synth.v
 
 echo "CI PASS"

@@ -8,12 +8,49 @@ read_db $::env(CARRIER_DB)
 
 # The constraints are the partition's own, without set_driving_cell, because
 # write_timing_model would count the clock port's driver into every arc.
+set corner $::env(CORNERS)
+set ::clock_tree_built 1
 read_sdc $::env(CARRIER_VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CARRIER_SPEF)] && $::env(CARRIER_SPEF) ne ""} {
+  read_spef -corner $corner $::env(CARRIER_SPEF)
+} else {
+  puts "Views: no parasitics given, wires estimated from placement"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-set corner $::env(CORNERS)
+# Register insertion delay
+# The top's clock tree feeds each partition's clk pin early by this much, so
+# that the partitions' registers and the top's are clocked together.
+report_worst_slack -max
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDF* [get_property $cell ref_name]]} continue
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [expr {[[$paths next] arrival] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    utl::error FLW 920 "No clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals $latest
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set insertion_file [open $::env(VIEWS_DIR)/bnd_carrier_insertion_$corner.txt w]
+puts $insertion_file [format "register_insertion_ps min %.1f mean %.1f max %.1f pins %d" \
+  [lindex $arrivals 0] $mean [lindex $arrivals end] [llength $arrivals]]
+close $insertion_file
+puts [format "Views: %s register insertion %.1f to %.1f ps, mean %.1f" $corner [lindex $arrivals 0] [lindex $arrivals end] $mean]
+
 write_timing_model -scene $corner -library_name bnd_carrier_$corner -cell_name bnd_carrier \
   $::env(VIEWS_DIR)/bnd_carrier_$corner.lib
 report_checks -path_delay max -format end -group_path_count 5 -scenes $corner

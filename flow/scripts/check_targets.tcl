@@ -584,6 +584,39 @@ proc is_repeater {inst} {
 }
 
 set scan_masters [lsort -unique [lmap inst $scan_flops {[$inst getMaster] getName}]]
+
+# Next stage of a chain: the scan flops whose SI, or the scan_out ports, that
+# a net reaches directly or through buffers and inverters that repair added.
+# Functional loads on the same net are passed over.
+proc chain_successors {net scan_masters} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  for {set depth 0} {$depth < 12 && [llength $queue] > 0} {incr depth} {
+    set next_queue {}
+    foreach current $queue {
+      if {[dict exists $seen $current]} continue
+      dict set seen $current 1
+      foreach port [$current getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          lappend found [list port $port]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] getName] in $scan_masters} {
+          lappend found [list flop $inst]
+        } elseif {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+          lappend next_queue [output_net $inst]
+        }
+      }
+    }
+    set queue $next_queue
+  }
+  return $found
+}
+
 set chains 0
 set chained_flops 0
 foreach bterm $bterms {
@@ -594,29 +627,15 @@ foreach bterm $bterms {
   set visited {}
   while {$net ne "NULL" && ![dict exists $visited $net]} {
     dict set visited $net 1
-    if {[lsearch -glob [lmap port [$net getBTerms] {$port getName}] scan_out*] >= 0} {
+    set successors [chain_successors $net $scan_masters]
+    if {[llength $successors] != 1} break
+    lassign [lindex $successors 0] kind object
+    if {$kind eq "port"} {
       set ended 1
       break
     }
-    set flops {}
-    set repeaters {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] getName] in $scan_masters} {
-        lappend flops $inst
-      } elseif {[is_repeater $inst]} {
-        lappend repeaters $inst
-      }
-    }
-    if {[llength $flops] == 1} {
-      incr length
-      set net [output_net [lindex $flops 0]]
-    } elseif {[llength $flops] == 0 && [llength $repeaters] == 1} {
-      set net [output_net [lindex $repeaters 0]]
-    } else {
-      break
-    }
+    incr length
+    set net [output_net $object]
   }
   if {$ended && $length > 0} {
     incr chains

@@ -46,6 +46,115 @@ proc is_register_leaf {inst} {
   return 0
 }
 
+# Partition clock pins
+# Each partition gets a buffer of its own in front of its clk pin, fed from
+# the net after the clock input buffer. The top's own tree then moves behind a
+# chain of buffers, one stage at a time, until its registers' mean arrival
+# matches the partitions' pin arrival plus their own insertion delay.
+proc slow_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow } [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc mean_register_arrival {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [slow_arrival $pin]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+if {[llength $::partition_clock_pins] > 0} {
+  set insertion_file [open $::env(PARTITION_INSERTION_FILE)]
+  if {![regexp {mean ([0-9.]+)} [read $insertion_file] -> partition_insertion]} {
+    utl::error FLW 930 "No mean insertion delay in $::env(PARTITION_INSERTION_FILE)"
+  }
+  close $insertion_file
+
+  set root_net [$block findNet clk_tree]
+  set root_driver [$root_net getFirstOutput]
+  lassign [[$root_driver getInst] getLocation] root_x root_y
+  set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+  # Top tree behind a net of its own
+  set top_net [odb::dbNet_create $block clk_top_tree]
+  $top_net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $top_net
+    }
+  }
+  set first [odb::dbInst_create $block $buffer_master clock_top_delay_0]
+  [input_pin $first] connect $root_net
+  [$first getFirstOutput] connect $top_net
+  $first setLocation $root_x [expr {$root_y + 2 * [$buffer_master getHeight]}]
+  $first setPlacementStatus PLACED
+  set delay_stages [list $first]
+
+  # One buffer in front of each partition's clock pin
+  set index 0
+  foreach entry $::partition_clock_pins {
+    lassign $entry inst_name pin_name
+    set partition [$block findInst $inst_name]
+    set iterm [$partition findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_$index]
+    set net [odb::dbNet_create $block clknet_partition_$index]
+    $net setSigType CLOCK
+    [input_pin $buffer] connect $root_net
+    [$buffer getFirstOutput] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {[[$partition getBBox] xMin] - 2 * [$buffer_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+
+  # Delay chain
+  # A stage is added while the top's registers are early by more than about
+  # half a stage.
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
+  for {set stage 1} {$stage <= 24} {incr stage} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set top_mean [mean_register_arrival]
+    set pin_arrivals [lmap entry $::partition_clock_pins {slow_arrival [get_pins [join $entry /]]}]
+    set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+    set shortfall [expr {$pin_mean + $partition_insertion - $top_mean}]
+    puts [format "Clock: %d delay stages, top registers %.1f ps, partition pins %.1f + %.1f ps inside, top early by %.1f ps" \
+      [llength $delay_stages] $top_mean $pin_mean $partition_insertion $shortfall]
+    if {$shortfall < 10.0} break
+
+    set last [lindex $delay_stages end]
+    set net [odb::dbNet_create $block clk_top_delay_$stage]
+    $net setSigType CLOCK
+    set output [$last getFirstOutput]
+    $output disconnect
+    $output connect $net
+    set next [odb::dbInst_create $block $buffer_master clock_top_delay_$stage]
+    [input_pin $next] connect $net
+    [$next getFirstOutput] connect $top_net
+    lassign [$last getLocation] last_x last_y
+    $next setLocation $last_x [expr {$last_y + [$buffer_master getHeight]}]
+    $next setPlacementStatus PLACED
+    lappend delay_stages $next
+  }
+}
+
 # SRAM clock pins
 # Each SRAM gets a leaf buffer of its own next to its clock pins, a copy of
 # the nearest leaf buffer of the register tree, so that its pin sees a short
@@ -109,12 +218,15 @@ dict for {inst_name pin_names} $macro_pins {
   incr index
 }
 
+# Scan links within clock leaves
+source $::env(PROJECT_FLOW)/scripts/scan_reorder.tcl
+
 # Propagated constraints
 # The flow SDC is read again with the tree in place, so that the port delays
 # count from the registers' mean clock arrival.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(CARRIER_FLOW_SDC)
+read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

@@ -10,6 +10,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=1800)
+parser.add_argument("--routing", action="store_true", help="draw signal and clock wires too")
 args = parser.parse_args()
 
 # Cell outlines, the upper straps and the port pins show the floorplan. Cell
@@ -24,7 +25,7 @@ config.produce_pins = True
 config.produce_lef_pins = False
 config.produce_obstructions = False
 config.produce_special_routing = True
-config.produce_routing = False
+config.produce_routing = args.routing
 # The kit's LEFs name a FOREIGN layout for every cell; without GDS that leaves
 # empty cells, so the LEF outline is drawn instead.
 config.macro_resolution_mode = 1
@@ -38,6 +39,8 @@ view.show_layout(layout, False)
 view.clear_layers()
 
 colours = {"OUTLINE": 0x3060c0, "M5": 0xd0a000, "M6": 0xd04040, "M4.PIN": 0x108010}
+if args.routing:
+    colours.update({"M2": 0x80c0ff, "M3": 0x60d060, "M4": 0xb080e0, "M7": 0x40a0a0})
 for layer in layout.layer_indexes():
     name = layout.get_info(layer).name
     if name not in colours:

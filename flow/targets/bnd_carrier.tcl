@@ -60,8 +60,8 @@ set scan_flop_master SDFH*
 # scan_in[3:0] and scan_out[3:0]
 set scan_chains 4
 
-# The chains are stitched by location after placement, so the placed database has none yet
-set scan_unstitched_accepted 1
+# The chains are stitched by location during global placement
+set scan_unstitched_accepted 0
 
 # Partitions route on M1 to M6 and keep M7 free for the top
 set max_routing_layer M6

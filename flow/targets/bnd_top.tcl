@@ -55,8 +55,8 @@ set scan_flop_master SDFH*
 # scan_in[3:0] are the top's own chains, three on clk and one on hclk
 set scan_chains 4
 
-# The chains are stitched by location after placement, so the placed database has none yet
-set scan_unstitched_accepted 1
+# The chains are stitched by location during global placement
+set scan_unstitched_accepted 0
 
 # The top routes on M1 to M7, and M8 and M9 carry power
 set max_routing_layer M7

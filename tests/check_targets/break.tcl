@@ -128,6 +128,18 @@ switch $fault {
   chain_missing {
     stitch 3
   }
+  chain_cut {
+    # The first flop of chain 0 takes its own QN on SI, as before stitching
+    set net [[$block findBTerm "scan_in\[0\]"] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set flop [$iterm getInst]
+        $iterm disconnect
+        $iterm connect [[$flop findITerm QN] getNet]
+        break
+      }
+    }
+  }
   default {
     error "unknown fault $fault"
   }

@@ -75,7 +75,7 @@ fi
 # Database faults
 for case in pin_on_west_edge:pins_east bank_rotated:orientation banks_swapped:macro_row \
     core_shrunk:utilization cell_in_halo:cells_in_halo padding_crowded:padding_sites \
-    non_scan_flop:scan_flops chain_missing:scan_chains empty_design:placed; do
+    non_scan_flop:scan_flops chain_missing:scan_chains chain_cut:scan_chains empty_design:placed; do
   fault=${case%%:*}
   item=${case##*:}
   if break_copy "$fault"; then
@@ -90,15 +90,9 @@ export MAX_ROUTING_LAYER = M7
 MAKE
 expect_failure routing_m7 max_routing_layer "$work/clean.odb" "$work/routing_m7.mk"
 
-cat > "$work/unstitched.tcl" <<TCL
-source $PWD/$targets
-set scan_unstitched_accepted 0
-TCL
-expect_failure unstitched scan_chains "$work/clean.odb" $config "$work/unstitched.tcl"
-
 cat > "$work/misspelt.tcl" <<TCL
 source $PWD/$targets
-set scan_unstiched_accepted 1
+set scan_unstiched_accepted 0
 TCL
 expect_failure misspelt targets "$work/clean.odb" $config "$work/misspelt.tcl"
 

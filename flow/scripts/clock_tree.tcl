@@ -1,15 +1,15 @@
-# Carrier clock tree: trunk layers, clock gates and SRAM clock pins
+# Clock tree of either level: trunk layers, clock gates, SRAM and partition clock pins
 
 source $::env(PROJECT_FLOW)/scripts/padding.tcl
 set block [ord::get_db_block]
 
 # Trunk layers
-# Clock nets above the leaves route on M5 and M6, so the tree is built and
+# Clock nets above the leaves route on M5 and above, so the tree is built and
 # timed with M5's resistance rather than the platform's clock wire. The layer
 # range is kept in the database, but the platform's global-route script sets it
 # again from MIN_CLK_ROUTING_LAYER, which must therefore be M5 there too.
 set_wire_rc -clock -layer M5
-set_routing_layers -clock M5-M6
+set_routing_layers -clock M5-$::env(CLOCK_TOP_LAYER)
 set_cts_config -apply_ndr full
 
 # Buffers
@@ -18,21 +18,29 @@ set_cts_config -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30
 
-# SRAM clock pins
-# Left on the clock net, the banks and the descriptor store would get a macro
-# tree of their own, balanced apart from the registers. Their clock pins come
-# off the net here and are hung on the register tree once it is built.
+# SRAM and partition clock pins
+# Left on the clock net, the SRAMs would get a macro tree of their own,
+# balanced apart from the registers. Their clock pins come off the net here
+# and are hung on the register tree once it is built. A partition's pin is
+# fed after the tree too, ahead of the top's registers by the partition's own
+# insertion delay.
 set ::macro_clock_pins {}
+set ::partition_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getName] ne "clk"} continue
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    set entry [list [$inst getName] [[$iterm getMTerm] getName]]
+    if {[[$inst getMaster] getName] eq "bnd_carrier"} {
+      lappend ::partition_clock_pins $entry
+    } else {
+      lappend ::macro_clock_pins $entry
+    }
     $iterm disconnect
   }
 }
-puts "Clock: [llength $::macro_clock_pins] SRAM clock pins taken off the clock net until the tree is built"
+puts "Clock: [llength $::macro_clock_pins] SRAM and [llength $::partition_clock_pins] partition clock pins taken off the clock net until the tree is built"
 
 # Clock input
 # The port sits on the west edge, far from the root of the tree, so a buffer

@@ -1,0 +1,11 @@
+# Routing
+# Clock nets that drive no register route on M5 to M7; the global router
+# leaves the leaf nets on the signal layers.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/padding.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Final database and GDS
+# The kit's fakeregfile has no layout, so its cell stays empty in the GDS. The
+# partitions' GDS is merged from their own run.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/bnd_carrier/6_final.gds

@@ -1,0 +1,89 @@
+# Summary and picture of a routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Extracted parasitics at each corner, then the functional SDC with the tree
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SUMMARY_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set summary_file $::env(REPORTS_DIR)/6_final_summary.txt
+set summary [open $summary_file w]
+
+proc line {name value} {
+  global summary
+  puts $summary [format "%-28s %s" $name $value]
+}
+
+# Setup and hold
+foreach corner {slow fast} {
+  line "setup_wns_${corner}_ps" [format %.1f [expr {[sta::worst_slack -scene $corner -max] * 1e12}]]
+  line "setup_tns_${corner}_ps" [format %.1f [expr {[sta::total_negative_slack -scene $corner -max] * 1e12}]]
+  line "hold_wns_${corner}_ps" [format %.1f [expr {[sta::worst_slack -scene $corner -min] * 1e12}]]
+}
+
+# Cells, flavours and utilization
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} continue
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+line placed_cells "$cells (no taps, fillers or macros)"
+line slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
+line utilization_pct [format "%.1f (cells, taps and macros over the core)" [expr {100.0 * $area / $core_area}]]
+
+# Wire length by layer
+set lengths {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    set layer [[$shape getTechLayer] getName]
+    set length [expr {max([$shape getDX], [$shape getDY])}]
+    dict incr lengths $layer $length
+  }
+}
+foreach layer [lsort [dict keys $lengths]] {
+  line "wire_${layer}_um" [format %.0f [ord::dbu_to_microns [dict get $lengths $layer]]]
+}
+
+# Detailed router's last violation count
+set route_log [open $::env(LOG_DIR)/5_2_route.log]
+set violations unknown
+foreach text [split [read $route_log] "\n"] {
+  regexp {Number of violations = ([0-9]+)} $text -> violations
+}
+close $route_log
+line route_violations $violations
+close $summary
+puts [exec cat $summary_file]
+
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/6_final_setup_slow.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/6_final_hold_fast.rpt
+
+# Picture
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+puts [exec $::env(PYTHON_EXE) $::env(PROJECT_FLOW)/scripts/layout_image.py \
+  --def $::env(RESULTS_DIR)/6_final.def {*}[concat {*}[lmap lef $lefs {list --lef $lef}]] \
+  --output $::env(RESULTS_DIR)/final.png --routing 2>@1]
