@@ -11,10 +11,10 @@ mkdir -p "$out"
 # reference model
 python3 -m pytest -q -p no:cacheprovider tests
 
-# lock, design files and bench at both levels
+# lock, design files, bench, coverage and mutants at both levels
 signoff lock
-signoff run signoff/bnd_carrier.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/carrier_function"
-signoff run signoff/bnd_top.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/top_function"
+signoff run signoff/bnd_carrier.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/carrier_function"
+signoff run signoff/bnd_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
 # four-state reset check and its self-test
 make xreset xreset-selftest

@@ -51,3 +51,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched by location"
+
+[[coverage.exclude]]
+module = "carrier_egress"
+text = ["if (start_entry0) begin"]
+reason = "a grant comes only while queue entry 1 is free, and a packet waiting in entry 1 starts its read in the cycle that entry 0's read ends, so entry 0 never holds an unread packet"
+
+[[coverage.exclude]]
+module = "carrier_enqueue"
+text = ["commit_number <= in_first ? free_head : first_block;"]
+reason = "a packet on the write bus either has at least four beats (60 bytes) or ends early with an abort beat, which is never a first beat, so no beat is both first and last"

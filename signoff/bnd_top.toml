@@ -58,3 +58,33 @@ reason = "held AHB address, data and write bits change only while the request is
 [[fault]]
 patch = "tests/faults/extra_dispatch_stage.patch"
 fails = "bench:run/test=latency,seed=2"
+
+[[coverage.exclude]]
+module = "carrier_egress"
+text = ["if (start_entry0) begin"]
+reason = "a grant comes only while queue entry 1 is free, and a packet waiting in entry 1 starts its read in the cycle that entry 0's read ends, so entry 0 never holds an unread packet"
+
+[[coverage.exclude]]
+module = "carrier_enqueue"
+text = ["commit_number <= in_first ? free_head : first_block;"]
+reason = "a packet on the write bus either has at least four beats (60 bytes) or ends early with an abort beat, which is never a first beat, so no beat is both first and last"
+
+[[coverage.exclude]]
+module = "park_buffer"
+text = ["header_pending_line <= write_first ? write_pointer[LINE_BITS-1:0] : header_line;"]
+reason = "a parked packet either has at least four lines (60 bytes) or ends early with an abort beat, which is never a first beat, so no line is both first and last"
+
+[[coverage.exclude]]
+module = "dispatch"
+text = ["drain_state <= header_lines == 7'd1 ? DRAIN_HEADER : DRAIN_DATA;"]
+reason = "a parked packet is 60 to 1,536 bytes long, so its header never gives a length of one line"
+
+[[coverage.exclude]]
+module = "bnd_sequencer"
+text = ["default: begin"]
+reason = "the state register is reset to INIT_WALK and only ever loaded with the ten named states, so the six other codes of its four bits never occur"
+
+[[coverage.exclude]]
+module = "rebuild_engine"
+text = ["default: begin"]
+reason = "the phase register is reset to INIT and only ever loaded with the eleven named phases, so the five other codes of its four bits never occur"
