@@ -23,10 +23,13 @@ include Makefile.flow
 include Makefile.check
 include Makefile.top
 include Makefile.xreset
+include Makefile.flat
+include Makefile.scansim
+include Makefile.report
 
 .DEFAULT_GOAL := all
 
-.PHONY: all model pytest lock bench ci signoff-early clean
+.PHONY: all model pytest lock bench ci signoff signoff-early clean
 
 all: carrier-place
 
@@ -51,6 +54,10 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, sign-off and the own checks (outside CI)
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/flow build/signoff build/tb

@@ -83,9 +83,11 @@ if {[llength $::partition_clock_pins] > 0} {
   }
   close $insertion_file
 
-  set root_net [$block findNet clk_tree]
-  set root_driver [$root_net getFirstOutput]
-  lassign [[$root_driver getInst] getLocation] root_x root_y
+  # The clock input buffer is the one load of the port net
+  set port_net [[$block findBTerm clk] getNet]
+  set clock_input [[lindex [$port_net getITerms] 0] getInst]
+  set root_net [[$clock_input getFirstOutput] getNet]
+  lassign [$clock_input getLocation] root_x root_y
   set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
   # Top tree behind a net of its own

@@ -24,9 +24,9 @@ proc line {name value} {
 
 # Setup and hold
 foreach corner {slow fast} {
-  line "setup_wns_${corner}_ps" [format %.1f [expr {[sta::worst_slack -scene $corner -max] * 1e12}]]
-  line "setup_tns_${corner}_ps" [format %.1f [expr {[sta::total_negative_slack -scene $corner -max] * 1e12}]]
-  line "hold_wns_${corner}_ps" [format %.1f [expr {[sta::worst_slack -scene $corner -min] * 1e12}]]
+  line "setup_wns_${corner}_ps" [format %.1f [sta::worst_slack -scene $corner -max]]
+  line "setup_tns_${corner}_ps" [format %.1f [sta::total_negative_slack -scene $corner -max]]
+  line "hold_wns_${corner}_ps" [format %.1f [sta::worst_slack -scene $corner -min]]
 }
 
 # Cells, flavours and utilization

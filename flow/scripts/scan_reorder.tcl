@@ -113,9 +113,36 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+
+  # The port gets a buffer of its own next to the last flop. Whatever placement
+  # put on the old port net stays as long as it still has functional loads,
+  # under a name that no longer reads as the port.
   set old_out [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  if {$old_out ne "NULL"} {
+    $old_out rename "scan_out_load_$chain"
+  }
+  set port_net [odb::dbNet_create $block [$scan_out getName]]
+  $scan_out connect $port_net
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $previous
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $port_net
+    }
+  }
+  $port_buffer setLocation {*}[[lindex $ordered end] getLocation]
+  $port_buffer setPlacementStatus PLACED
+  if {$old_out ne "NULL"} {
+    set net $old_out
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} break
+      dict set old_repeaters [$inst getName] 1
+      set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+  }
 
   lappend report_lines "chain $chain [dict get $chain_clock $chain] [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
   set index 0

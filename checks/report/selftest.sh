@@ -1,0 +1,161 @@
+#!/bin/bash
+# Report checks against broken copies of the routed databases and of sign-off's reports
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+work=${1:-build/report/selftest}
+carrier_db=${SELFTEST_CARRIER_DB:-build/flow/bnd_carrier/6_final.odb}
+top_db=${SELFTEST_TOP_DB:-build/flow/bnd_top/6_final.odb}
+openroad=${OPENROAD:-openroad}
+threads=${REPORT_THREADS:-2}
+padding_list=flow/generated/padding_masters.txt
+
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+# Every case starts from one snapshot, so a rebuild during the run can't mix databases.
+for base in "$carrier_db" "$top_db"; do
+  if [ ! -r "$base" ]; then
+    echo "FAIL selftest: $base is missing"
+    exit 1
+  fi
+done
+cp "$carrier_db" "$work/carrier.odb"
+cp "$top_db" "$work/top.odb"
+echo "bases: $carrier_db, $top_db"
+
+run_level() {
+  local name=$1 script=$2 db=$3 rules=$4
+  REPORT_DB=$db REPORT_RULES=$rules REPORT_FILE=$work/$name.txt \
+    "$openroad" -exit -no_init -threads "$threads" "checks/report/$script.tcl" > "$work/$name.log" 2>&1
+}
+
+run_ir() {
+  local name=$1 partition=$2 top=$3
+  IR_PARTITION_REPORT=$partition IR_TOP_REPORT=$top REPORT_FILE=$work/$name.txt \
+    tclsh checks/report/ir_sum.tcl > "$work/$name.log" 2>&1
+}
+
+# A failing case must exit non-zero with its item failed. A passing case needs
+# only its item passed, because a base that is not final can fail other items.
+expect() {
+  local name=$1 item=$2 wanted=$3 status=$4
+  local line
+  line=$(grep -E "^$item " "$work/$name.log" | tail -1)
+  if [[ $line == *" $wanted" ]] && { [ "$wanted" = PASS ] || [ "$status" -ne 0 ]; }; then
+    echo "PASS $name: exit $status, $item $wanted"
+  else
+    echo "FAIL $name: exit $status, $item not $wanted (see $work/$name.log)"
+    failures=$((failures + 1))
+  fi
+}
+
+break_copy() {
+  local fault=$1 base=$2
+  if FAULT=$fault SOURCE_DB=$base BROKEN_DB=$work/$fault.odb CLOCK_PORT=clk \
+      PADDING_MASTERS_FILE=$padding_list \
+      "$openroad" -exit -no_init -threads "$threads" checks/report/break.tcl \
+      > "$work/$fault.break.log" 2>&1 && [ -s "$work/$fault.odb" ]; then
+    grep "^$fault:" "$work/$fault.break.log"
+    return 0
+  fi
+  echo "FAIL $fault: the broken copy was not written (see $work/$fault.break.log)"
+  failures=$((failures + 1))
+  return 1
+}
+
+# Clean copies
+# A base that breaks a rule itself fails here, since it can't show that the
+# check passes a clean layout.
+run_level carrier_clean manufacturability "$work/carrier.odb" checks/report/bnd_carrier.tcl
+status=$?
+for item in routed reserved_tracks clock_trunk padding_list padding; do
+  expect carrier_clean $item PASS $status
+done
+run_level carrier_shares shares "$work/carrier.odb" checks/report/bnd_carrier.tcl
+expect carrier_shares slvt PASS $?
+run_level top_clean manufacturability "$work/top.odb" checks/report/bnd_top.tcl
+status=$?
+for item in reserved_tracks padding; do
+  expect top_clean $item PASS $status
+done
+
+# Offending trunk length, in um, from a log's clock_trunk line
+below_trunk() {
+  grep -E "^clock_trunk " "$work/$1.log" | sed -nE 's/.* stubs, ([0-9.]+) um.*/\1/p'
+}
+
+# Database faults
+for case in carrier:m7_wire:reserved_tracks:FAIL carrier:clock_on_m2:clock_trunk:FAIL \
+    carrier:padding_crowded:padding:FAIL carrier:fill_in_padding:padding:PASS \
+    top:reserved_wire:reserved_tracks:FAIL top:free_track_wire:reserved_tracks:PASS \
+    top:supply_pad:reserved_tracks:FAIL; do
+  IFS=: read -r level fault item wanted <<< "$case"
+  rules=checks/report/bnd_$level.tcl
+  if break_copy "$fault" "$work/$level.odb"; then
+    run_level "$fault" manufacturability "$work/$fault.odb" "$rules"
+    expect "$fault" "$item" "$wanted" $?
+  fi
+done
+
+# The 20 um on M2 must show in the figure too, whatever the clean copy holds.
+clean_length=$(below_trunk carrier_clean)
+broken_length=$(below_trunk clock_on_m2)
+if [ -n "$clean_length" ] && [ -n "$broken_length" ] \
+    && awk -v clean="$clean_length" -v broken="$broken_length" 'BEGIN { exit !(broken - clean >= 19.9) }'; then
+  echo "PASS clock_on_m2: $clean_length um below M5 in the clean copy, $broken_length um in the broken one"
+else
+  echo "FAIL clock_on_m2: below-M5 length '$clean_length' um clean, '$broken_length' um broken, 20 um added"
+  failures=$((failures + 1))
+fi
+if break_copy slvt_over "$work/carrier.odb"; then
+  run_level slvt_over shares "$work/slvt_over.odb" checks/report/bnd_carrier.tcl
+  expect slvt_over slvt FAIL $?
+fi
+
+# Rule and input faults
+grep -v '^SDFH' $padding_list > "$work/short_list.txt"
+cat > "$work/short_list.tcl" <<TCL
+source $PWD/checks/report/bnd_carrier.tcl
+set padding_masters_file $PWD/$work/short_list.txt
+TCL
+run_level short_list manufacturability "$work/carrier.odb" "$work/short_list.tcl"
+expect short_list padding_list FAIL $?
+
+run_level missing_database manufacturability "$work/absent.odb" checks/report/bnd_carrier.tcl
+expect missing_database input FAIL $?
+run_level missing_database_shares shares "$work/absent.odb" checks/report/bnd_top.tcl
+expect missing_database_shares input FAIL $?
+
+# Sign-off reports
+write_report() {
+  local path=$1 design=$2 percent=$3
+  if [ -z "$percent" ]; then
+    echo "{\"name\": \"$design\", \"top\": \"$design\", \"figures\": {}, \"checks\": {}}" > "$path"
+  else
+    echo "{\"name\": \"$design\", \"top\": \"$design\", \"figures\": {\"ir_drop_pct\": $percent}," \
+      "\"checks\": {\"ir\": {\"status\": \"pass\", \"figures\": {\"ir_drop_pct\": {\"value\": $percent}}}}}" > "$path"
+  fi
+}
+write_report "$work/partition_ir.json" bnd_carrier 0.8
+write_report "$work/top_ir.json" bnd_top 1.6
+write_report "$work/top_no_ir.json" bnd_top ""
+write_report "$work/top_high_ir.json" bnd_top 2.4
+
+run_ir ir_within "$work/partition_ir.json" "$work/top_ir.json"
+expect ir_within ir_sum PASS $?
+run_ir ir_over "$work/partition_ir.json" "$work/top_high_ir.json"
+expect ir_over ir_sum FAIL $?
+run_ir ir_no_figure "$work/partition_ir.json" "$work/top_no_ir.json"
+expect ir_no_figure top_ir FAIL $?
+run_ir ir_swapped "$work/top_ir.json" "$work/partition_ir.json"
+expect ir_swapped partition_ir FAIL $?
+run_ir ir_missing "$work/absent.json" "$work/top_ir.json"
+expect ir_missing input FAIL $?
+
+if [ $failures -ne 0 ]; then
+  echo "report-selftest: $failures cases failed"
+  exit 1
+fi
+echo "report-selftest: every broken copy failed its item and every allowed change passed"

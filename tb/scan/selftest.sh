@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Broken copies of the partition's netlist and chain report must each fail the
+# scan shift simulation for the reason given, and the originals must pass.
+# selftest.sh WORK NETLIST REPORT
+set -uo pipefail
+
+work=$1
+netlist=$2
+report=$3
+
+script_dir=$(dirname "$0")
+python=${PYTHON:-python3}
+rm -rf "$work"
+mkdir -p "$work"
+
+# Broken inputs
+for defect in swap break unstitch drivers; do
+  "$python" "$script_dir/scan_chains.py" mutate --case "$defect" --netlist "$netlist" --report "$report" \
+    --output "$work/netlist_$defect.v" || exit 1
+done
+grep -v '^flop 0 5 ' "$report" > "$work/report_dropped.txt"
+{ cat "$report"; echo "chain summary"; } > "$work/report_unparsed.txt"
+
+# The last flop of chain 0 leaves the report, with the length and the last
+# name changed to match, so only the flop count of the netlist disagrees.
+awk 'NR == FNR { if ($1 == "flop" && $2 == 0) { last = $3; name[$3] = $4 }; next }
+     $1 == "chain" && $2 == 0 { $4 = $4 - 1; $6 = name[last - 1] }
+     !($1 == "flop" && $2 == 0 && $3 == last) { print }' "$report" "$report" > "$work/report_short.txt"
+
+# Two flops of chain 0 trade places in the report only, so the shift itself
+# passes and only the flop states show the fault.
+awk 'NR == FNR { if ($1 == "flop" && $2 == 0) name[$3] = $4; next }
+     $1 == "flop" && $2 == 0 && $3 == 10 { $4 = name[20] }
+     $1 == "flop" && $2 == 0 && $3 == 20 { $4 = name[10] }
+     { print }' "$report" "$report" > "$work/report_order.txt"
+
+# case, netlist, report, expected outcome
+cases=(
+  "original|$netlist|$report|SCANSIM PASS"
+  "swap|$work/netlist_swap.v|$report|SCANSIM FAIL: [0-9]+ of 4 chains failed"
+  "break|$work/netlist_break.v|$report|SCANSIM FAIL: [0-9]+ of 4 chains failed"
+  "unstitch|$work/netlist_unstitch.v|$report|SCANSIM FAIL: 4 of 4 chains failed"
+  "drivers|$work/netlist_drivers.v|$report|SCANSIM FAIL: several drivers on 1 nets"
+  "report_dropped|$netlist|$work/report_dropped.txt|SCANSIM FAIL: .*out of sequence"
+  "report_unparsed|$netlist|$work/report_unparsed.txt|SCANSIM FAIL: .*unparsed line"
+  "report_short|$netlist|$work/report_short.txt|SCANSIM FAIL: .*add up to"
+  "report_order|$netlist|$work/report_order.txt|SCANSIM FAIL: 1 of 4 chains failed"
+  "netlist_missing|$work/none.v|$report|SCANSIM FAIL: missing netlist"
+)
+
+failures=0
+for entry in "${cases[@]}"; do
+  IFS='|' read -r name case_netlist case_report expected <<< "$entry"
+  bash "$script_dir/run.sh" bnd_carrier "$work/$name" "$case_netlist" "$case_report" > "$work/$name.log" 2>&1
+  status=$?
+  rm -rf "$work/$name/obj"
+  if [[ $expected == "SCANSIM PASS"* ]]; then
+    [[ $status -eq 0 ]] && grep -qE "^$expected" "$work/$name.log"
+  else
+    [[ $status -ne 0 ]] && grep -qE "^$expected" "$work/$name.log"
+  fi
+  outcome=$?
+  seen=$(grep -E '^SCANSIM' "$work/$name.log" | tail -1)
+  chains=$(grep -cE '^chain .* FAIL$' "$work/$name.log")
+  if [[ $outcome -eq 0 ]]; then
+    printf '%-16s as expected   %s (%s chain lines FAIL)\n' "$name" "$seen" "$chains"
+  else
+    printf '%-16s NOT AS EXPECTED %s (wanted %s)\n' "$name" "$seen" "$expected"
+    failures=$((failures + 1))
+  fi
+done
+
+if [[ $failures -ne 0 ]]; then
+  echo "SCANSIM SELFTEST FAIL: $failures of ${#cases[@]} cases"
+  exit 1
+fi
+echo "SCANSIM SELFTEST PASS: ${#cases[@]} cases"
