@@ -136,6 +136,47 @@ asynchronous assertion would reach the D inputs of synchronous-reset flops at
 an arbitrary time, and a live output such as ``in_tready`` could then change
 inside its setup window.
 
+Scan
+----
+
+Every flop is the kit's scan flop, swapped in after the floorplan. It has only
+an inverting output, so each chain inverts once a stage, and no scan flop has
+an asynchronous reset. Clock gates pass the clock while ``scan_en`` is 1.
+Each chain holds the flops of one clock and starts and ends at the level's own
+ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Chains
+     - Lengths
+   * - ``bnd_carrier``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - four on ``clk``
+     - 1,099, 1,100, 1,100 and 1,100
+   * - ``bnd_top``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - three on ``clk``, one on ``hclk``
+     - 1,394, 1,394 and 1,395 on ``clk``, 88 on ``hclk``
+   * - partition ``N`` in the top
+     - ``scan_in[4N+7:4N+4]``, ``scan_out[4N+7:4N+4]``
+     - the partition's four
+     - as in the partition
+
+The chains are stitched during global placement, as runs of one serpentine
+through 10 um strips of the core, cut into equal lengths for each clock. Once
+the clock tree is built the order within each chain is redone by clock leaf:
+the flops of one leaf net are neighbours on the chain, and the leaves follow
+the serpentine by their centres. Only the links between leaves then see the
+tree's skew, which brought the partition's shift hold buffers from 2,958 to
+881. A synchronizer's first stage is always followed by its second stage, so
+no chain ends on a first stage and no first stage feeds another flop. Each
+``scan_out`` has a buffer of its own next to its chain's last flop. The flow
+writes the chains in shift order to ``scan_chains.txt`` beside each level's
+database, and the scan shift simulation checks the final netlists against it.
+
 Reset timing
 ------------
 
@@ -652,14 +693,28 @@ on a 50 um grid.
 Clock distribution
 ------------------
 
-The core clock enters at the middle of the west edge, runs on a trunk to a
-spine along the partitions' west edges, and drives each partition's ``clk``
-pin at the middle of its west edge. Trunk nets from the root to the last
-buffer level run on M5 and above (M5 and M6 in the partition, M5 to M7 at the
-top). SRAM clock pins hang on the register tree, not on a separate macro tree.
-The top balances its own sinks against the partitions' measured internal
-insertion delay. The targets are 100 ps of skew and 600 ps of insertion delay.
-``hclk`` has its own small tree in the north-west.
+In each level the clock enters through one buffer next to its port, and the
+tree builder balances the registers behind it. Every clock gate drives its
+registers directly and is split into copies of at most 16 registers, so the
+builder sees each gate as one sink with a known delay. SRAM clock pins are
+taken off the net before the tree is built and then hung on a copy of the
+nearest leaf buffer of the register tree, fed one level up, which clocks each
+SRAM close to the registers' mean arrival. Trunk nets, those from the root to
+the last buffer level, route on M5 and above (M5 and M6 in the partition, M5
+to M7 at the top); leaf nets stay on the signal layers.
+
+At the top the partitions' ``clk`` pins also come off the net. A spine of
+``BUFx16f`` buffers, at most 80 um apart, runs from the clock input east to a
+node west of the partition column, level with the column's middle, and splits
+there into equal halves down to one buffer in front of each partition's pin.
+The partitions' registers are then clocked their own insertion delay after
+their pins. That delay is measured on the routed partition and written beside
+its timing views (``bnd_carrier_insertion_slow.txt``), and the top's own tree
+is moved behind a chain of buffers, one stage at a time, until the top's mean
+register arrival matches the partitions' at the slow corner. The targets are
+100 ps of skew and 600 ps of insertion delay, flat from the ``clk`` port to
+every register and SRAM clock pin. ``hclk`` has its own small tree in the
+north-west.
 
 Sizing
 ------

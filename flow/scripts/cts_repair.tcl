@@ -76,6 +76,60 @@ proc mean_register_arrival {} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# A clock buffer at (x, y) on input_net; returns its output net
+proc clock_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [input_pin $buffer] connect $input_net
+  [$buffer getFirstOutput] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Buffers from (x0, y0) to (x1, y1), along x first, at most 80 um apart
+proc clock_route {name x0 y0 x1 y1 input_net} {
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set steps [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 80.0]))))}]
+  set net $input_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set distance [expr {$length * $step / double($steps)}]
+    if {$distance <= abs($dx)} {
+      set x [expr {$x0 + ($dx < 0 ? -$distance : $distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]
+    }
+    set net [clock_buffer ${name}_repeater_$step $x $y $net]
+  }
+  return [clock_buffer $name $x1 $y1 $net]
+}
+
+# Halves of the pin list from a node at (x, y), down to one buffer a pin
+proc feed_partitions {name x y input_net pins spine_x} {
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] pin_x pin_y iterm
+    $iterm connect [clock_route ${name}_pin $x $y $pin_x $pin_y $input_net]
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] side {0 1} {
+    if {[llength $group] == 1} {
+      feed_partitions ${name}_$side $x $y $input_net $group $spine_x
+      continue
+    }
+    set group_y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
+    set net [clock_route ${name}_$side $x $y $spine_x $group_y $input_net]
+    feed_partitions ${name}_$side $spine_x $group_y $net $group $spine_x
+  }
+}
+
 if {[llength $::partition_clock_pins] > 0} {
   set insertion_file [open $::env(PARTITION_INSERTION_FILE)]
   if {![regexp {mean ([0-9.]+)} [read $insertion_file] -> partition_insertion]} {
@@ -106,23 +160,28 @@ if {[llength $::partition_clock_pins] > 0} {
   $first setPlacementStatus PLACED
   set delay_stages [list $first]
 
-  # One buffer in front of each partition's clock pin
-  set index 0
+  # Spine
+  # A trunk runs from the clock input to a node west of the partition column,
+  # level with the middle of the column, and splits there in halves down to a
+  # buffer in front of each partition's clk pin. Every branch of a level has
+  # the same length, and a repeater stands at least every 80 um.
+  set pins {}
+  set spine_x ""
   foreach entry $::partition_clock_pins {
     lassign $entry inst_name pin_name
     set partition [$block findInst $inst_name]
     set iterm [$partition findITerm $pin_name]
     lassign [$iterm getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_$index]
-    set net [odb::dbNet_create $block clknet_partition_$index]
-    $net setSigType CLOCK
-    [input_pin $buffer] connect $root_net
-    [$buffer getFirstOutput] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {[[$partition getBBox] xMin] - 2 * [$buffer_master getWidth]}] $y
-    $buffer setPlacementStatus PLACED
-    incr index
+    set x [expr {[[$partition getBBox] xMin] - 2 * [$buffer_master getWidth]}]
+    lappend pins [list $x $y $iterm]
+    if {$spine_x eq "" || $x - 4 * [$buffer_master getWidth] < $spine_x} {
+      set spine_x [expr {$x - 4 * [$buffer_master getWidth]}]
+    }
   }
+  set pins [lsort -integer -index 1 $pins]
+  set spine_y [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2}]
+  set spine_net [clock_route clkbuf_spine $root_x $root_y $spine_x $spine_y $root_net]
+  feed_partitions clkbuf_spine $spine_x $spine_y $spine_net $pins $spine_x
 
   # Delay chain
   # A stage is added while the top's registers are early by more than about

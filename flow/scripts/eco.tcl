@@ -31,27 +31,95 @@ lassign [extract_and_time] setup_slow hold_fast hold_slow
 puts [format "ECO: before, setup %.1f ps (slow), hold %.1f ps (fast) %.1f ps (slow)" \
   $setup_slow $hold_fast $hold_slow]
 
-# A margin of a few picoseconds covers the difference to sign-off's extraction.
-set setup_margin 5
-if {$setup_slow >= $setup_margin} {
-  puts "ECO: setup needs no repair"
-} else {
-  # Setup by threshold voltage alone: a faster flavour of the same cell has the
-  # same outline and pins, so placement and wires stay as they are.
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-  report_worst_slack -max
-  set setup_slow [sta::worst_slack -scene slow -max]
+# Endpoints within these margins are repaired. A few picoseconds cover the
+# difference to sign-off's extraction.
+set setup_margin 3
+set hold_margin 3
+# Names only, taken at once: the path objects go stale with the next query
+set setup_cells {}
+set setup_count 0
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+    -group_path_count 100 -endpoint_path_count 1] {
+  incr setup_count
+  foreach point [get_property $path_end points] {
+    dict set setup_cells [get_full_name [get_cells -of_objects [get_property $point pin]]] 1
+  }
 }
-
-# Hold is repaired at the clock tree and global route stages with a margin of
-# 10 ps. A miss here would need new cells and wires, which this stage does not
-# do, so it stops the flow.
-set hold_worst [expr {min($hold_fast, $hold_slow)}]
-if {$hold_worst < 0} {
-  utl::error FLW 950 [format "Hold misses by %.1f ps after routing; a hold ECO is needed" $hold_worst]
+set hold_pins {}
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+      -group_path_count 100 -endpoint_path_count 1] {
+    lappend hold_pins [get_full_name [get_property $path_end endpoint]]
+  }
 }
+set hold_pins [lsort -unique $hold_pins]
+if {$setup_count == 0 && [llength $hold_pins] == 0} {
+  puts "ECO: nothing to repair"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+puts "ECO: $setup_count setup endpoints and [llength $hold_pins] hold endpoints within the margins"
 
+# The repair commands of the resizer crash on a routed database here (swapMaster
+# calls into the global router), so the edits are made directly.
+remove_fillers
+
+# Setup: every logic cell on the path takes the SLVT flavour of its own size,
+# which has the same outline and pins
+set swapped 0
+foreach cell_name [dict keys $setup_cells] {
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name] || [string match ICG* $name]} continue
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} continue
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} continue
+  $inst swapMaster $faster
+  incr swapped
+}
+puts "ECO: $swapped cells swapped to SLVT"
+
+# Hold: one or more buffers in front of each late-clocked input, until the
+# worst corner clears the margin
+set inserted 0
+foreach pin_name $hold_pins {
+  for {set round 0} {$round < 4} {incr round} {
+    set slack [expr {min([get_property [lindex [find_timing_paths -to $pin_name -path_delay min -scenes slow] 0] slack],
+      [get_property [lindex [find_timing_paths -to $pin_name -path_delay min -scenes fast] 0] slack])}]
+    if {$slack >= $hold_margin} break
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    incr inserted
+  }
+}
+puts "ECO: $inserted hold buffers"
+
+detailed_placement
+check_placement -verbose
+
+# Routing again
+# The detailed router does not take a partly routed block here: with only the
+# touched nets unrouted it reported hundreds of thousands of violations. Every
+# signal and clock wire is removed, and the block is routed again from a new
+# global route of the placement, which differs only by the cells above.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr removed
+}
+puts "ECO: wires of $removed nets removed"
+source_env_var_if_exists FASTROUTE_TCL
+set_routing_layers -clock M5-$::env(CLOCK_TOP_LAYER)
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+lassign [extract_and_time] setup_slow hold_fast hold_slow
 puts [format "ECO: after, setup %.1f ps (slow), hold %.1f ps (fast) %.1f ps (slow)" \
   $setup_slow $hold_fast $hold_slow]
 write_db $::env(RESULTS_DIR)/5_route.odb

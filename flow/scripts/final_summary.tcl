@@ -49,25 +49,12 @@ line placed_cells "$cells (no taps, fillers or macros)"
 line slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
 line utilization_pct [format "%.1f (cells, taps and macros over the core)" [expr {100.0 * $area / $core_area}]]
 
-# Wire length by layer
-set lengths {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    set length [expr {max([$shape getDX], [$shape getDY])}]
-    dict incr lengths $layer $length
-  }
+# Detailed router's last violation count, from the ECO's routing when it ran one
+set route_log_name $::env(LOG_DIR)/5_4_eco.log
+if {![file exists $route_log_name] || ![string match *Number\ of\ violations* [exec cat $route_log_name]]} {
+  set route_log_name $::env(LOG_DIR)/5_2_route.log
 }
-foreach layer [lsort [dict keys $lengths]] {
-  line "wire_${layer}_um" [format %.0f [ord::dbu_to_microns [dict get $lengths $layer]]]
-}
-
-# Detailed router's last violation count
-set route_log [open $::env(LOG_DIR)/5_2_route.log]
+set route_log [open $route_log_name]
 set violations unknown
 foreach text [split [read $route_log] "\n"] {
   regexp {Number of violations = ([0-9]+)} $text -> violations
