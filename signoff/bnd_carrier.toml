@@ -46,6 +46,17 @@ sdc = ["constraints/bnd_carrier_func.sdc"]
 name = "shift"
 sdc = ["constraints/bnd_carrier_shift.sdc"]
 
+# Inputs that the partition's logic leaves unread
+[[allow]]
+what = "unread_input"
+names = ["rg_addr[0]", "rg_addr[1]"]
+reason = "carrier registers are 32-bit words, so the byte offset in the register address is never decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates pass the clock on scan_en, and no other logic depends on test mode; the port keeps the partitions' test interface alike"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

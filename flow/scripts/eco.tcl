@@ -53,12 +53,30 @@ foreach corner {slow fast} {
   }
 }
 set hold_pins [lsort -unique $hold_pins]
-if {$setup_count == 0 && [llength $hold_pins] == 0} {
+# Slew: data pins near the Liberty limit, and clock pins near the limit
+# sign-off holds at the typical corner, which the slow corner's slew exceeds
+set data_slew_limit 300
+set clock_slew_limit 62
+set slow_drivers {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set db_net [$block findNet [get_full_name $net]]
+  set is_clock [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+  if {$slew < ($is_clock ? $clock_slew_limit : $data_slew_limit)} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+
+if {$setup_count == 0 && [llength $hold_pins] == 0 && [dict size $slow_drivers] == 0} {
   puts "ECO: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
-puts "ECO: $setup_count setup endpoints and [llength $hold_pins] hold endpoints within the margins"
+puts "ECO: $setup_count setup endpoints, [llength $hold_pins] hold endpoints and [dict size $slow_drivers] slow drivers"
 
 # The repair commands of the resizer crash on a routed database here (swapMaster
 # calls into the global router), so the edits are made directly.
@@ -95,6 +113,40 @@ foreach pin_name $hold_pins {
 }
 puts "ECO: $inserted hold buffers"
 
+# Drivers of slow nets take the next drive strength of the same cell
+proc drive_strength {name} {
+  if {![regexp {x([0-9]+)f?_ASAP7_75t_[A-Z]+$} $name -> drive]} {
+    return ""
+  }
+  return $drive
+}
+set upsized 0
+foreach cell_name [dict keys $slow_drivers] {
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set name [[$inst getMaster] getName]
+  set drive [drive_strength $name]
+  if {$drive eq "" || ![regexp {^(.*)x[0-9]+(f?)(_ASAP7_75t_[A-Z]+)$} $name -> stem fast lib]} continue
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set candidate [$master getName]
+      if {[string first $stem $candidate] != 0} continue
+      if {![regexp {^x[0-9]+f?(_ASAP7_75t_[A-Z]+)$} [string range $candidate [string length $stem] end] -> candidate_lib]
+          || $candidate_lib ne $lib} continue
+      set candidate_drive [drive_strength $candidate]
+      if {$candidate_drive eq "" || $candidate_drive <= $drive} continue
+      if {$best eq "" || $candidate_drive < [drive_strength [$best getName]]} {
+        set best $master
+      }
+    }
+  }
+  if {$best eq ""} continue
+  $inst swapMaster $best
+  incr upsized
+}
+puts "ECO: $upsized drivers of slow nets upsized"
+
 detailed_placement
 check_placement -verbose
 
@@ -119,7 +171,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Extraction drops the router's patches, so the database is written first.
+write_db $::env(RESULTS_DIR)/5_route.odb
 lassign [extract_and_time] setup_slow hold_fast hold_slow
 puts [format "ECO: after, setup %.1f ps (slow), hold %.1f ps (fast) %.1f ps (slow)" \
   $setup_slow $hold_fast $hold_slow]
-write_db $::env(RESULTS_DIR)/5_route.odb
