@@ -117,7 +117,9 @@ First review
        clock pins hang on the register tree.
      - ``placed_cells`` of the first placed partition and top (``runs/``):
        20,256 placed and 21,099 after the clock tree (79 hold buffers on
-       SRAM inputs), top 22,015
+       SRAM inputs), top 22,015. First routed partition: 21,505 cells with
+       881 shift hold buffers, so ``CLASSES`` 7 now comes nearest 21,000
+       (open, next pass)
 
 Second review
 =============

@@ -726,15 +726,24 @@ a die of about 272 x 436 um. From the first synthesis (19,840 partition cells,
 from 52% of cells and macros. The die is then 259.2 x 414.72 um, exactly 1.6
 times taller than wide, with 4.56 um channels between the partitions and a
 6 um strip east of them, which leaves a west region 68 um wide for the top
-logic and its three macros. The outline is fixed at RTL freeze.
+logic and its three macros.
 
 ``CLASSES`` is 8. Each class costs about 500 placed cells. The first placed
-partition had 20,256 cells and 21,099 after its clock tree and hold repair,
-which added only 79 buffers on SRAM inputs because the SRAM clocks hang on the
-register tree. Eight classes come nearest the planned 21,000; seven would give
-about 20,600. The count is checked again after routing. The top's own logic
-placed at 22,015 cells, more than the planned 16,000, mostly in the rebuild
-engine, the ingress buffer, the register file and the hash.
+partition had 20,256 cells and 21,099 after its clock tree, when the SRAM
+clocks hung on the register tree kept the hold buffers on SRAM inputs to 79.
+Eight classes came nearest the planned 21,000 then; seven would have given
+about 20,600. The check after the first routing gives a different answer: the
+stitched scan chains brought 881 shift hold buffers, and the routed partition
+has 21,505 cells, so seven classes (about 21,000) now come nearest. That change
+is the first RTL change of the next pass, and the outline below moves with it.
+The top's own logic placed at 22,048 cells, more than the planned 16,000,
+mostly in the rebuild engine, the ingress buffer, the register file and the
+hash.
+
+The outline as derived from the current RTL is a partition core of
+177.552 x 94.770 um (die 181.872 x 99.12 um) and a die of 259.2 x 414.72 um
+(107,495 um2), 1.6 times taller than wide, with 4.56 um channels. It is frozen
+with the RTL.
 
 Registers
 =========

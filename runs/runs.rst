@@ -51,3 +51,43 @@ taps and macros over the core.
      - not measured
      - not run
      - 54.9%
+   * - :doc:`scan_first`
+     - e0c7e44
+     - ``bnd_carrier``
+     - clock tree, chains by placement order
+     - +20.8
+     - 0
+     - +10.3 / +4.5
+     - not measured
+     - not run
+     - 56.0%
+   * - :doc:`scan_first`
+     - e0c7e44
+     - ``bnd_carrier``
+     - clock tree, chains by clock leaf
+     - +20.1
+     - 0
+     - +17.7 / +4.5
+     - not measured
+     - not run
+     - 55.1%
+   * - :doc:`route_first`
+     - b68746f
+     - ``bnd_carrier``
+     - detailed route, ECO (database written after extraction)
+     - +9.3
+     - 0
+     - +21.3 / +5.8
+     - 0 (global route)
+     - 8,451 (patches lost)
+     - 55.1%
+   * - :doc:`route_first`
+     - e20c9b6
+     - ``bnd_carrier``
+     - detailed route, ECO, GDS, whole sign-off
+     - +12.0
+     - 0
+     - +18.9 / +6.2
+     - 0 (global route)
+     - 0 (38 of 190 windows)
+     - 55.1%

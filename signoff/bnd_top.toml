@@ -38,6 +38,12 @@ sdc = ["constraints/bnd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/bnd_top_shift.sdc"]
 
+# Inputs that the top's logic leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone separates NONSEQ and SEQ from IDLE and BUSY, and the slave treats a SEQ transfer like a NONSEQ one"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
