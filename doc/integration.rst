@@ -55,3 +55,31 @@ edge. Signals route on M1 to M7, with one M7 track in four left free across
 the whole block for chip routes that cross over it. M8 and M9 carry power.
 The block's IR figures assume supply bumps on a 50 um grid for each rail over
 the whole die; a coarser bump grid needs a new analysis.
+
+Test
+====
+
+The block has 20 scan chains, all shifted with ``scan_en`` and ``test_mode``
+high at 100 MHz. Chains 0 to 2 are clocked by ``clk`` and chain 3 by
+``hclk``; chains 4 to 19 run through the four partitions, four each. Every
+stage inverts, because the kit's scan flop has only an inverting output, so a
+chain of odd length returns its input inverted. The lengths are in the
+specification, and each level's ``scan_chains.txt`` lists the flops in shift
+order.
+
+Manufacturability report
+========================
+
+``make manufacturability`` writes one report a level under
+``build/report``. It states its rules and checks three of them on the final
+database:
+
+* no wire, via, pin or supply shape on a reserved M7 track (at the partition,
+  nothing on M7 or above);
+* clock trunk nets, from the root to the last buffer level, on M5 and above,
+  apart from vias and short stubs within 0.5 um of the net's own pins;
+* one free site on each side of every instance of a master with five or more
+  signal pins, fill and decap cells aside.
+
+The SLVT share, the utilization and the sum of the two levels' static IR drops
+come from ``make shares``.
