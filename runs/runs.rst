@@ -3,8 +3,9 @@ Runs
 ====
 
 One row for each run that decided something. WNS, TNS and hold are at the
-slow corner in ``func`` unless marked; placement figures use ideal clocks and
-the macros' typical-only views, so they are estimates. Overflow is the global
+slow corner in ``func`` unless marked; placement figures use ideal clocks, and
+every figure uses the macros' typical-only views, so they are estimates.
+Routed rows give sign-off's figures where a whole sign-off run was made. Overflow is the global
 placer's routing estimate (tiles over capacity). Area is utilization: cells,
 taps and macros over the core.
 
@@ -91,3 +92,13 @@ taps and macros over the core.
      - 0 (global route)
      - 0 (38 of 190 windows)
      - 55.1%
+   * - :doc:`top_first`
+     - e20c9b6
+     - ``bnd_top``
+     - detailed route, ECO, GDS, whole sign-off
+     - +6.3
+     - 0
+     - +22.1 / +1.7
+     - 0 (global route)
+     - 1,312 (219 of 1,092 windows)
+     - 75.1%

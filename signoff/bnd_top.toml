@@ -56,6 +56,23 @@ from = ["rst_n", "hrst_n"]
 reason = "both resets enter through a two-flop synchronizer on assertion and release"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request", "u_ahb_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the AHB bridge, each level-held until the other side answers, through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.core_rst_n"]
+modes = ["func"]
+reason = "the synchronized core reset tells the AHB side that the core is in reset, through its own sync_cell in hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_rdata"]
+to = ["u_ahb_bridge.ahb_hrdata"]
+reason = "read data is held in clk from before the acknowledge rises until the request falls, and hrdata loads it only on the synchronized acknowledge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*u_ahb*held*"]
 reason = "held AHB address, data and write bits change only while the request is low and are captured on the synchronized request"
