@@ -111,3 +111,13 @@ Own checks
        2.90% against 3%
 
 Every figure that rests on the SRAMs' typical-only views is an estimate.
+
+A second, recording run of the top failed its slack check by up to 4.8 ns.
+The cause was not in the design: the ``build`` link had been committed, so a
+CI run on a fresh clone worked in this tree's build folder and wrote the
+partition's slow view again from the placed partition, without parasitics
+(register insertion up to 4.6 ns). The link is no longer tracked, the views
+were written again from the routed partition (byte for byte the ones the top
+was built with), and ``signoff run --only slack`` then passed all 36 items.
+The recording run's figures were not kept, so ``runs/signoff.csv`` has no row
+for the top yet.
