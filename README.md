@@ -70,8 +70,12 @@ typical-only views is an estimate.
 | Power (workload) | | 30.9 mW | 149.7 mW | `signoff run` (power) |
 | Die | 1.6 times taller than wide | 181.872 x 99.12 um | 259.2 x 414.72 um | floorplan |
 
-A run of `.ci/run` on a clean clone of commit 31d6281 with an empty `HOME`
-ended CI PASS in 18 min 47 s.
+A run of `.ci/run` on a fresh clone of commit 58d7f7e, with its own build
+folder and an empty `HOME`, passed every step up to the top's synthesis, which
+stopped because the partition's fast view had not been written (26 min 33 s).
+The next commit makes synthesis wait for every view. Earlier CI runs on clones
+shared this tree's build folder through a committed link, so they were not
+clean runs.
 
 ## Tools
 
