@@ -73,7 +73,7 @@ typical-only views is an estimate.
 A run of `.ci/run` on a fresh clone of commit 58d7f7e, with its own build
 folder and an empty `HOME`, passed every step up to the top's synthesis, which
 stopped because the partition's fast view had not been written (26 min 33 s).
-The next commit makes synthesis wait for every view. Earlier CI runs on clones
+Commit a66023c makes synthesis wait for every view; with it, the two remaining steps (top synthesis and its early sign-off run) passed in the same clone in 2 min 49 s. A whole CI run at a66023c has not been made. Earlier CI runs on clones
 shared this tree's build folder through a committed link, so they were not
 clean runs.
 
