@@ -326,9 +326,11 @@ The block has one supply pair, ``VDD`` and ``VSS``, carried over the whole die
 on M8 and M9. M9 straps 1.6 um wide run north to south over the full height in
 pairs, 31 of each net. The ``VSS`` straps are centred at x = 8.592 um and
 every 8.192 um from there, each with its ``VDD`` strap 2.56 um to the east. M8
-straps run west to east in pairs 1.2 um wide every 11.52 um over the top logic
-and over the strip east of the partitions, and stop at the partitions. A
-narrow 0.4 um pair runs the full width in each channel between the partitions.
+straps run west to east in pairs 1.8 um wide every 11.52 um over the top logic
+and over the strip east of the partitions, with a second pair midway between
+them west of the partitions. A narrow 0.4 um pair runs the full width in each
+channel between the partitions. Over each partition an M8 pair 0.98 um wide
+runs in every gap between the partition's supply pin pairs, every 5.4 um.
 The abstract makes the M9 straps pins over their full length and the M8 strap
 ends pins at the west and east edges, and blocks the rest of M8 and M9, so no
 chip signal crosses the block on those layers. The partitions' supply pins are

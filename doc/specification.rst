@@ -718,6 +718,15 @@ the stretch of M6 to the nearest one. Wide pins and close straps keep both
 short. Stacks from the M5 straps to the M8 straps have at most eight rows,
 which keeps their M6 pads under the 0.64 um limit.
 
+M8 carries current sideways from the M9 straps under a bump to the others.
+Over the top logic its pairs are 1.8 um wide every 11.52 um, with a second
+pair midway between them west of the partitions, where a rail's nearest bump
+can be 50 um away; that second pair joins only M9, so it adds no stack across
+M6 and M7. Over each partition an M8 pair 0.98 um wide lies in every gap
+between its pin pairs, clear of the stacks, and joins every M9 strap it
+crosses. Without it, only the M9 straps under a bump carried a partition's
+current, through the partition's own M6.
+
 Clock distribution
 ------------------
 

@@ -64,8 +64,12 @@ proc pair_offset {middle width gap pitch core_y} {
 }
 
 set m8_pitch [expr {$carrier_pitch / 9}]
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.0 -pitch [format %.4f $m8_pitch] \
-  -offset [pair_offset [expr {$channel_middle + $m8_pitch / 2}] 1.2 1.0 $m8_pitch $core_y] \
+# The wide pairs are 1.8 um wide, below the 1.805 um from which a via needs
+# two cuts, with the 1 um spacing of wide M8. m8_strip.tcl adds a pair midway
+# between them west of the partitions, where the nearest bump of a rail can be
+# 50 um away.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch [format %.4f $m8_pitch] \
+  -offset [pair_offset [expr {$channel_middle + $m8_pitch / 2}] 1.8 1.0 $m8_pitch $core_y] \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.4 -pitch [format %.4f $carrier_pitch] \
   -offset [pair_offset $channel_middle 0.4 0.4 $carrier_pitch $core_y] -extend_to_boundary
@@ -132,3 +136,38 @@ define_pdn_grid -name carriers -voltage_domains CORE -macro -cells bnd_carrier \
   -orient {R0} -grid_over_boundary
 add_pdn_connect -grid carriers -layers {M6 M9} -cut_pitch 0.1 -max_columns 1 \
   -dont_use_vias {M7_M6widePWR.*}
+
+# M8 over the partitions
+# The core grid's M8 is cut over the partitions, so without these straps only
+# the M9 straps under a bump carry a partition's current, through its M6
+# pins. Here an M8 pair lies in each 4.2 um gap between the partition's M6
+# pin pairs, clear of the stacks on those pins, and joins every M9 strap that
+# crosses it, so that current spreads from the bumps' M9 straps on M8.
+set pin_centres {}
+foreach net {VDD VSS} {
+  foreach mpin [[[[ord::get_db] findMaster bnd_carrier] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend pin_centres [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+set pin_centres [lsort -real $pin_centres]
+set pin_half [expr {0.544 / 2}]
+set m8_pair_pitch [expr {[lindex $pin_centres 2] - [lindex $pin_centres 0]}]
+set pin_pair_top [expr {[lindex $pin_centres 1] + $pin_half}]
+set next_pair_bottom [expr {[lindex $pin_centres 2] - $pin_half}]
+set m8_gap_middle [expr {($pin_pair_top + $next_pair_bottom) / 2}]
+# Below 1 um wide, M8 keeps 0.5 um from a long parallel neighbour, and the
+# straps keep more than that from the stacks' M8 pads on the pins, which
+# pdngen otherwise leaves out.
+set m8_carrier_width 0.98
+set m8_carrier_spacing 0.5
+if {$next_pair_bottom - $pin_pair_top < 2 * $m8_carrier_width + $m8_carrier_spacing + 1.6} {
+  utl::error FLW 932 "No room for an M8 pair between the partitions' M6 pin pairs"
+}
+set m8_first [expr {$m8_gap_middle - $m8_carrier_spacing / 2 - $m8_carrier_width / 2}]
+add_pdn_stripe -grid carriers -layer M8 -width $m8_carrier_width -spacing $m8_carrier_spacing \
+  -pitch [format %.4f $m8_pair_pitch] -offset [format %.4f $m8_first]
+add_pdn_connect -grid carriers -layers {M8 M9} -cut_pitch 0.114
