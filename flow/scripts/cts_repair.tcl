@@ -373,9 +373,17 @@ if {$moved} {
 # The tree builder now and then leaves a leaf's registers spread over 50 um in
 # a row, and that leaf wire on the signal layers broke the 60 ps clock slew
 # limit at the typical corner. A leaf whose sinks spread over more than 40 um
-# (half the perimeter of their box) is split across the longer side of that
-# box, the second half on a copy of the buffer fed from the same net, and each
-# buffer stands at the centre of its half.
+# (half the perimeter of their box) is split in two along the longer side of
+# that box, the far part on a copy of the buffer fed from the same net, and
+# each buffer stands at the centre of its part. The cut is where the larger of
+# the two parts' spreads is least: a cut at the median put two registers of a
+# cluster 40 um away into the other part, and their wire reached 104 ps of
+# slew at TT.
+proc sink_spread {sinks} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
 set wide_limit [ord::microns_to_dbu 40.0]
 set split_count 0
 foreach inst [$block getInsts] {
@@ -396,7 +404,16 @@ foreach inst [$block getInsts] {
   if {$width + $height <= $wide_limit} continue
 
   set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-  set half [expr {[llength $sinks] / 2}]
+  set half ""
+  set best_spread ""
+  for {set cut 1} {$cut < [llength $sinks]} {incr cut} {
+    set spread [expr {max([sink_spread [lrange $sinks 0 [expr {$cut - 1}]]], \
+      [sink_spread [lrange $sinks $cut end]])}]
+    if {$best_spread eq "" || $spread < $best_spread} {
+      set best_spread $spread
+      set half $cut
+    }
+  }
   set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
   set copy_net [odb::dbNet_create $block "[$net getName]_split"]
   $copy_net setSigType CLOCK
@@ -417,8 +434,9 @@ foreach inst [$block getInsts] {
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
   }
-  puts [format "Clock: leaf %s spread over %.1f um, split in two" [$inst getName] \
-    [ord::dbu_to_microns [expr {$width + $height}]]]
+  puts [format "Clock: leaf %s spread over %.1f um, split in two (%d and %d sinks, at most %.1f um each)" \
+    [$inst getName] [ord::dbu_to_microns [expr {$width + $height}]] $half \
+    [expr {[llength $sinks] - $half}] [ord::dbu_to_microns $best_spread]]
   incr split_count
 }
 puts "Clock: $split_count wide leaves split"
