@@ -83,6 +83,27 @@ proc m8_strip_add {} {
   if {[llength $stack_vias] != 3} {
     utl::error FLW 938 "No M5-M8 stack of the grid to copy"
   }
+  # The M5-M6 via's M6 end is 46 nm wide and 600 nm long, the M6-M7 via's
+  # 54 nm by 578 nm, so together they jog, which the deck's M6.AUX.3 ('M6 may
+  # not bend') flags. pdngen covers both with an M6 patch over their bounding
+  # box; the copies get the same patch.
+  set patch {}
+  foreach via $stack_vias {
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+      if {![llength $patch]} {
+        set patch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $patch px0 py0 px1 py1
+        set patch [list [expr {min($px0, [$box xMin])}] [expr {min($py0, [$box yMin])}] \
+          [expr {max($px1, [$box xMax])}] [expr {max($py1, [$box yMax])}]]
+      }
+    }
+  }
+  if {![llength $patch]} {
+    utl::error FLW 939 "The grid's M5-M8 stack has no M6 shape"
+  }
+  set m6 [[ord::get_db_tech] findLayer M6]
   if {[llength $wide] < 4} {
     utl::error FLW 935 "Only [llength $wide] wide M8 straps west of the partitions"
   }
@@ -129,6 +150,9 @@ proc m8_strip_add {} {
             foreach via $stack_vias {
               odb::dbSBox_create $swire $via $centre $middle STRIPE
             }
+            lassign $patch px0 py0 px1 py1
+            odb::dbSBox_create $swire $m6 [expr {$centre + $px0}] [expr {$middle + $py0}] \
+              [expr {$centre + $px1}] [expr {$middle + $py1}] STRIPE
             incr stacks
             break
           }
