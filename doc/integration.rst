@@ -4,6 +4,7 @@ Celestine-BND integration notes
 
 .. |run| replace:: clean build of c8392c1 (flow of 2af13ba)
 .. |build| replace:: clean build of b539a0b
+.. |grid| replace:: clean build of dd28a6b
 
 Celestine-BND comes to the chip as one hard block, ``bnd_top``, placed
 between the Ethernet switch and the four radio transmit chains. Packets enter
@@ -16,11 +17,12 @@ are specified in *Celestine-BND interface*, and the behaviour behind them in
 *Celestine-BND bonding distributor*.
 
 The block is not signed off, and what is still open is listed under Open
-items. Measured figures come from two runs, the |build| (run record *Closure
-runs*) for power, IR drop, clocks and the open items, and the |run| (run
+items. Measured figures come from three runs: the |grid| (run record
+*Closure runs, second clean build*) for IR drop, the |build| (run record
+*Closure runs: budgets, clock tree and ECO*) for clocks, and the |run| (run
 record *make signoff from a clean checkout*) and the hand-off views that
 ``make handoff`` made from it for the rest. The outline and pins are the same
-in both. Each table of measured figures names its run.
+in all three. Each table of measured figures names its run.
 
 Outline and pins
 ================
@@ -347,7 +349,7 @@ M6 pins. The top is fed at the plan's bump sites: each rail has a bump every
 50 um in both directions (``VSS`` offset by 25 um from ``VDD``), and each
 bump's 16 um pad feeds the M9 straps of its rail under it at three points.
 
-.. list-table:: Static IR drop, worst rail, |build|
+.. list-table:: Static IR drop, worst rail, |grid|
    :header-rows: 1
 
    * - Level
@@ -361,20 +363,21 @@ bump's 16 um pad feeds the M9 straps of its rail under it at three points.
      - 0.84% (5.9 mV)
      - descriptor store macro
    * - ``bnd_top``
-     - 150.6 mW, partitions included
+     - 150.7 mW, partitions included
      - 2.0%
-     - 3.61% (25.2 mV, ``VDD``), open
-     - supply pins of ``u_carrier0``
+     - 1.89% (13.2 mV, ``VDD``); ``VSS`` 1.77% (12.4 mV)
+     - supply pins of ``u_carrier2``; bucket-table macro for ``VSS``
    * - both levels
      -
      - 3.0%
-     - 4.44%, open
+     - 2.73%
      -
 
-The top misses its share. Over the partitions the grid has no M8, since the
-partitions' via stacks cut it, so only the M9 straps under a pad carry the
-partitions' current down. The chip's own grid and bumps come on top of these
-figures, and bumps at other sites need a new analysis.
+Most of the top's share is spent in two places: at the partitions' supply
+pins, between a pin's centre, where the analysis feeds a partition's
+current, and the nearest via stacks, and at the west edge, where the nearest
+``VSS`` bump is 50 um away. The chip's own grid and bumps come on top of
+these figures, and bumps at other sites need a new analysis.
 
 Reserved M7 tracks
 ==================
@@ -574,34 +577,29 @@ each check, is ``timing/model_vs_flat.rst`` in the hand-off folder.
 Open items
 ==========
 
-Every miss of the |build| stands in the project's pending list. None of them
-concerns a pin or a port budget.
+Every miss of the |grid| stands in the project's pending list. None of them
+concerns a pin or a port budget. The partition signs off on that build.
 
-.. list-table:: Open items, |build|
+.. list-table:: Open items, |grid|
    :header-rows: 1
 
    * - Item
      - Figure
-   * - partition clock slew
-     - 64.4 ps at TT on 6 of 4,325 register clock pins behind one leaf whose
-       registers spread over 58 um (limit 60 ps)
-   * - top clocks
-     - clock slew 77.9 ps at TT on 3 register clock pins and port register
-       skew 59.2 ps at SS (limit 55.6 ps), behind two long leaf wires
-   * - top levels
-     - the top cannot pass while the partition's sign-off run is open
-   * - top IR drop
-     - 3.61% at the bump sites against the top's 2%, and 4.44% for both
-       levels against 3%
+   * - top port register skew
+     - 76.6 ps at SS on ``room_seen[24]`` (limit 55.6 ps), behind a leaf
+       buffer fed from a tree buffer 190 um away
+   * - top DRC
+     - 64 markers of M6.AUX.3 at the grid's copied M5-M8 stacks over the
+       SRAM macros (fix committed, not yet built)
    * - flat clock skew
-     - ``clk`` skew 126.6 ps at SS (93.4 ps at FF) against 100 ps
+     - ``clk`` skew 132.4 ps at SS and 101.3 ps at FF against 100 ps, from the
+       same leaf
    * - clock trunk layers
-     - 239 um (partition) and 161 um (top) of clock trunk below M5
+     - 254 um (partition) and 135 um (top) of clock trunk below M5
 
-Later commits split wide clock leaves and keep the clock tree's late-leaf
-moves within 80 um, against the clock slew and skew rows. They ran through
-the partition's clock tree and global route only, and are not in these
-views.
+The hand-off views under ``build/handoff`` are made by ``make handoff`` from
+whichever build is present; the figures in the sections above that name the
+|run| or the |build| were measured on those builds.
 
 Pin map
 =======

@@ -152,3 +152,33 @@ taps and macros over the core.
      - 0 (global route)
      - 0 (219 of 1,092 windows)
      - 74.6%
+   * - :doc:`closure_second`
+     - 2517f2e
+     - ``bnd_top``
+     - IR check alone, new grid put into the routed top of b539a0b (scratch)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - IR 1.89% ``VDD`` / 1.78% ``VSS``
+   * - :doc:`closure_second`
+     - dd28a6b (pending from 33bc608)
+     - ``bnd_carrier``
+     - ``make signoff`` from a clean checkout, whole sign-off run again
+     - +27.5
+     - 0
+     - +28.6 / +9.9
+     - 0 (global route)
+     - 0 (sampled windows)
+     - 55.2%
+   * - :doc:`closure_second`
+     - dd28a6b (pending from b56b763)
+     - ``bnd_top``
+     - ``make signoff`` from a clean checkout, whole sign-off run again
+     - +13.8
+     - 0
+     - +23.8 / +9.5
+     - 0 (global route)
+     - 64 (M6.AUX.3, 219 of 1,092 windows)
+     - 74.6%

@@ -19,62 +19,61 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran on a fresh clone of
-4f42a86 with 8 threads in 12,400 s (3 h 27 min), both levels to GDS in
-9,753 s. While it ran, the clone was brought forward to 3fc1516 before the
-partition's sign-off and to b539a0b before the top's. The commits in between
-change only sign-off
-settings, the pending list, run records and a script that the run does not
-use, so its layout is that of b539a0b. It built both levels with the derived
-scan and reset budgets, the new clock-tree steps, the global-route margins and
-the incremental ECO. Sign-off ends SIGNOFF OPEN at both levels, with 28 checks
-passing at each. The scan shift simulation, the reset check and flat timing
-pass. The flat clock tree, the manufacturability report and the IR-drop sum
-fail. Every remaining miss is a row in `signoff/pending`.
+The design is **not signed off**. The partition `bnd_carrier` is signed off
+(SIGNOFF PASS); the top `bnd_top` is SIGNOFF OPEN, with its port register
+skew and one DRC rule open.
 
-Closed since the first pass: slack and data slew at both levels, the
-partition's reset-input setup, the flat setup on the scan inputs, the
-four-state reset check on the top's netlist, the surviving top mutant, and
-the top's planned size (now given by unit in the specification).
+`make signoff` ran on a fresh clone of dd28a6b with 8 threads in 13,115 s
+(3 h 39 min), both levels to GDS in 10,117 s. Its sign-off runs read a
+pending list that still held rows this build closed, so each ended FAIL on
+a row under which nothing failed (the top's also on a DRC rule that was not
+yet on the list). The clone was brought forward by two
+commits that change only `signoff/pending` (33bc608, b56b763), and each
+level's whole run was made again on the same build: the partition gives
+SIGNOFF PASS (29 checks pass), the top SIGNOFF OPEN (29 pass; open: clocks
+and drc). The scan shift simulation, the reset check on both netlists, flat
+timing and the shares (IR-drop sum 2.73%) pass. The flat clock tree and the
+manufacturability report fail.
 
-Open at the partition: clock slew at TT of 64.4 ps on six registers behind
-one leaf buffer whose registers spread over 58 um. Open at the top: clock
-slew at TT of 77.9 ps on three registers and port register skew of 59.2 ps
-behind two long leaf wires, the partition's run, which a level needs to PASS,
-and static IR drop of 3.61% against 2% now that the analysis is fed at the
-plan's bump sites rather than over every M9 pin. Own checks open: flat `clk`
-skew 126.6 ps at SS (93.4 ps at FF, target 100), clock trunk below M5 (239 um
-in the partition, 161 um at the top, after three attempts), and the IR-drop
-sum. Commits after the clean run split wide clock leaves and keep late-leaf
-moves within 80 um; they ran through the partition's clock tree and global
-route only.
+Closed in this round: the partition's clock slew (a wide leaf now splits
+where its larger part spreads least: 39.2 ps at TT), the top's clock slew
+(44.0 ps), the top's IR drop at the bump sites (1.89% with M8 over the
+partitions and a second M8 pair west of them, was 3.61%), and the IR-drop
+sum (2.73%, was 4.44%).
 
-Figures come from that `make signoff` run (`runs/closure_first.rst`). The
-sign-off figures in `runs/signoff.csv` were recorded on a working build of
-the same commits whose netlists, DEF and parasitics are identical to the
-clean run's, by a whole run at the partition and a run of every check but
-drc, lvs, gatesim, coverage, mutants and faults at the top; the clean run's
-record check found its figures within 2% of them. Every figure that rests on
-the SRAM macros' typical-only views is an estimate.
+Open at the top: port register skew of 76.6 ps at SS (limit 55.6 ps) on one
+register, `room_seen[24]`, whose leaf buffer hangs on a tree buffer 190 um
+away; and 64 markers of DRC rule M6.AUX.3 at the M5-M8 stacks that the grid
+script copies over the SRAM macros, which lacked the M6 patch that pdngen
+draws at its own stacks (fixed in e150534, not yet built). Own checks open:
+flat `clk` skew of 132.4 ps at SS and 101.3 ps at FF (target 100), from that
+same leaf, and clock trunk below M5 (254 um in the partition, 135 um at the
+top). Every remaining miss is a row in `signoff/pending`.
+
+Figures come from that `make signoff` run and the two whole runs on its
+build (`runs/closure_second.rst`). The record check passes at both levels
+against `runs/signoff.csv`, which holds the figures of the build of b539a0b
+(within 2%, slack within 2% of the period). Every figure that rests on the
+SRAM macros' typical-only views is an estimate.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup slack, SS / TT / FF, `func` | met | +23.4 / +46.6 / +60.9 ps | +6.4 / +123.1 / +182.3 ps | `signoff run` (slack) |
-| Hold slack, SS / TT / FF | met | +25.6 / +17.5 / +10.1 ps | +18.3 / +14.7 / +9.5 ps | `signoff run` (slack) |
-| Setup slack, SS, `shift` | met | +5.76 ns | +0.48 ns | `signoff run` (slack) |
-| Flat setup / hold, `func` | met | | +7.3 ps SS / +9.5 ps FF | `make flat-timing` |
-| Flat `clk` skew, insertion | 100 ps, 600 ps | | 126.6 ps (open) SS, 93.4 ps FF; 504.7 ps | `make clock-tree` |
-| Clock skew, port register skew | port skew 55.6 ps | 50.8 ps, 30.6 ps | 117.8 ps, 59.2 ps (open) | `signoff run` (clocks) |
-| Clock slew at TT | 60 ps | 64.4 ps (open) | 77.9 ps (open) | `signoff run` (clocks) |
+| Setup slack, SS / TT / FF, `func` | met | +27.5 / +55.0 / +68.5 ps | +13.8 / +167.7 / +247.6 ps | `signoff run` (slack) |
+| Hold slack, SS / TT / FF | met | +28.6 / +17.5 / +9.9 ps | +23.8 / +17.3 / +9.5 ps | `signoff run` (slack) |
+| Setup slack, SS, `shift` | met | +5.75 ns | +0.50 ns | `signoff run` (slack) |
+| Flat setup / hold, `func` | met | | +3.5 ps SS / +9.5 ps FF | `make flat-timing` |
+| Flat `clk` skew, insertion | 100 ps, 600 ps | | 132.4 ps SS, 101.3 ps FF (open); 525.7 ps | `make clock-tree` |
+| Clock skew, port register skew | port skew 55.6 ps | 43.2 ps, 29.6 ps | 102.5 ps, 76.6 ps (open) | `signoff run` (clocks) |
+| Clock slew at TT | 60 ps | 39.2 ps | 44.0 ps | `signoff run` (clocks) |
 | Data slew | 320 ps | met | met | `signoff run` (electrical) |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.84% | 3.61% at bump sites (open); sum 4.44% (open) | `signoff run` (ir), `make shares` |
-| DRC, LVS | clean | 0 (38 of 190 windows), clean | 0 (219 of 1,092 windows), clean | `signoff run` (drc, lvs) |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.84% | 1.89% at bump sites; sum 2.73% | `signoff run` (ir), `make shares` |
+| DRC, LVS | clean | 0 (sampled windows), clean | 64 markers of M6.AUX.3 (open; 219 of 1,092 windows), LVS clean | `signoff run` (drc, lvs) |
 | Reserved M7 tracks | none used | nothing on M7 | 0 shapes on 1,013 tracks | `make manufacturability` |
-| Clock trunks on M5 and above | all | 239 um below M5 (open) | 161 um below M5 (open) | `make manufacturability` |
+| Clock trunks on M5 and above | all | 254 um below M5 (open) | 135 um below M5 (open) | `make manufacturability` |
 | Padding on qualifying cells | every one | 7,486, none crowded | 7,501, none crowded | `make manufacturability` |
 | SLVT share | at most 35% | 15.4% | 16.3% | `make shares` |
 | Utilization | partition 52% at the start | 55.2% | 74.6% | `signoff run` (placement) |
-| Placed cells | about 21,000 / 23,700 | 20,927 | 24,359 | `signoff run` (placement) |
+| Placed cells | about 21,000 / 23,700 | 20,931 | 24,216 | `signoff run` (placement) |
 | Scan chains | stitched, every chain shifts | 4 chains, pass | 20 chains, pass | `make scansim` |
 | No unknown control output after reset | none | none (RTL and netlist) | none (RTL and netlist) | `make xreset`, `make xreset-netlist` |
 | Ingress throughput (workload) | at least 127 bits/cycle | | 128.00 | bench `workload` |
@@ -84,7 +83,7 @@ the SRAM macros' typical-only views is an estimate.
 | Grant to first egress beat | at most 7 cycles | | 5 | bench, worst over all runs |
 | Line and branch coverage | 90% | 100% / 99.5% | 100% / 99.8% | `signoff run` (coverage) |
 | Mutants caught | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 19/20 | `signoff run` (mutants) |
-| Power (workload) | | 31.1 mW | 150.6 mW | `signoff run` (power) |
+| Power (workload) | | 31.1 mW | 150.7 mW | `signoff run` (power) |
 | Die | 1.6 times taller than wide | 180.36 x 99.12 um | 259.2 x 414.72 um | floorplan, frozen |
 
 The surviving mutants were read against the specification and the RTL, not
@@ -96,11 +95,10 @@ held for the whole flush, and at the top a free-block bit on a first-and-last
 beat, which never occurs. The top mutant that moved one grant by a cycle
 after a timeout flush is now caught by the bench.
 
-`.ci/run` passed on a fresh clone of 32390d7 with its own build folder and an
-empty `HOME`, in 28 min 9 s with 6 jobs while the clean run went on beside
-it. An earlier run at 3fc1516 failed in the placement picture on a warning
-that KLayout's Qt printed on stderr, which 32390d7 fixes. Later commits change
-only documents and run records.
+`.ci/run` passed on a fresh clone of 33bc608 with its own build folder and an
+empty `HOME`, in 33 min 7 s with 6 jobs while the clean run's top went on
+beside it. Later commits change the pending list, documents, run records and
+the grid script `flow/bnd_top/m8_strip.tcl`, which CI does not run.
 
 ## Tools
 
