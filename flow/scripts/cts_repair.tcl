@@ -98,13 +98,15 @@ proc clock_buffer {name x y input_net} {
   return $net
 }
 
-# Buffers from (x0, y0) to (x1, y1), along x first, at most 80 um apart
-proc clock_route {name x0 y0 x1 y1 input_net} {
+# Repeaters from (x0, y0) towards (x1, y1), along x first, so that no wire
+# is longer than 80 um; returns the last net and the repeaters
+proc clock_repeaters {prefix x0 y0 x1 y1 input_net} {
   set dx [expr {$x1 - $x0}]
   set dy [expr {$y1 - $y0}]
   set length [expr {abs($dx) + abs($dy)}]
   set steps [expr {max(1, int(ceil($length / double([ord::microns_to_dbu 80.0]))))}]
   set net $input_net
+  set repeaters {}
   for {set step 1} {$step < $steps} {incr step} {
     set distance [expr {$length * $step / double($steps)}]
     if {$distance <= abs($dx)} {
@@ -114,8 +116,15 @@ proc clock_route {name x0 y0 x1 y1 input_net} {
       set x $x1
       set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]
     }
-    set net [clock_buffer ${name}_repeater_$step $x $y $net]
+    set net [clock_buffer $prefix$step $x $y $net]
+    lappend repeaters [[ord::get_db_block] findInst $prefix$step]
   }
+  return [list $net $repeaters]
+}
+
+# Buffers from (x0, y0) to (x1, y1), at most 80 um apart
+proc clock_route {name x0 y0 x1 y1 input_net} {
+  lassign [clock_repeaters ${name}_repeater_ $x0 $y0 $x1 $y1 $input_net] net
   return [clock_buffer $name $x1 $y1 $net]
 }
 
@@ -287,6 +296,26 @@ proc earlier_parent {node leaf leaf_mean clk_mean radius} {
   return $best
 }
 
+# Buffers left with no load on a branch that lost its leaf go, from net up
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads || $driver eq "NULL" || ![is_buffer_or_inverter [$driver getInst]]} break
+    set driver [$driver getInst]
+    set upper_net [[input_pin $driver] getNet]
+    puts "Clock: [$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper_net
+  }
+}
+
 set arrivals {}
 set leaves {}
 foreach inst [$block getInsts] {
@@ -307,6 +336,7 @@ foreach inst [$block getInsts] {
 }
 set clk_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set moved 0
+set unfed {}
 foreach entry $leaves {
   lassign $entry leaf leaf_mean
   if {$leaf_mean - $clk_mean <= 20.0} continue
@@ -336,6 +366,7 @@ foreach entry $leaves {
   }
   if {$best eq ""} {
     puts [format "Clock: leaf %s is %.1f ps late and has no earlier buffer near it" [$leaf getName] [expr {$leaf_mean - $clk_mean}]]
+    lappend unfed $leaf
     continue
   }
   lassign $best best best_distance
@@ -344,23 +375,7 @@ foreach entry $leaves {
   $input disconnect
   $input connect [[$best getFirstOutput] getNet]
   incr moved
-  # Buffers left with no load on the old branch go
-  while {$old_net ne "NULL"} {
-    set loads 0
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    set driver [$old_net getFirstOutput]
-    if {$loads || $driver eq "NULL" || ![is_buffer_or_inverter [$driver getInst]]} break
-    set driver [$driver getInst]
-    set upper_net [[input_pin $driver] getNet]
-    puts "Clock: [$driver getName] left without loads, removed"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old_net
-    set old_net $upper_net
-  }
+  remove_unloaded $old_net
   puts [format "Clock: leaf %s, %.1f ps late, now fed through %s from %s, %.1f um away" [$leaf getName] \
     [expr {$leaf_mean - $clk_mean}] [$node getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
@@ -440,6 +455,135 @@ foreach inst [$block getInsts] {
   incr split_count
 }
 puts "Clock: $split_count wide leaves split"
+
+# Far leaves
+# A late leaf with no earlier buffer within 80 um gets a feed of its own. At
+# the top, six room_seen registers beside a partition's pins hung on a
+# repair buffer 190 um away: 86.6 ps late at the tree, and after routing
+# 171 ps of slew at the leaf's input and 76.6 ps of port register skew
+# against a 55.6 ps limit. Such a leaf, and the part split off it, is fed by
+# a chain of repeaters at most 80 um apart from a clock buffer of the tree,
+# chosen so that the leaf's registers land on the mean of clk's registers:
+# the chain is built from the best candidate by an estimate of its delay,
+# measured, and built again from the next best while the leaf's registers are
+# more than 10 ps off the mean (at most four tries; the best one stays).
+# Buffers left without loads on the old branch go.
+proc leaf_mean_arrival {leaf} {
+  if {[is_clock_gate $leaf]} {
+    set output [$leaf findITerm GCLK]
+  } else {
+    set output [$leaf getFirstOutput]
+  }
+  set arrivals [lmap pin [clk_register_pins [$output getNet]] {slow_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc pin_arrival {inst iterm} {
+  return [slow_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Repeaters from the source's output to the leaf's clock input, along x first
+proc far_feed {name source leaf} {
+  lassign [[$source getFirstOutput] getAvgXY] found x0 y0
+  set input [clock_input $leaf]
+  lassign [$input getAvgXY] found x1 y1
+  lassign [clock_repeaters ${name}_ $x0 $y0 $x1 $y1 [[$source getFirstOutput] getNet]] net repeaters
+  $input disconnect
+  $input connect $net
+  return $repeaters
+}
+
+proc undo_far_feed {leaf old_net repeaters} {
+  set input [clock_input $leaf]
+  $input disconnect
+  $input connect $old_net
+  foreach repeater [lreverse $repeaters] {
+    set net [[$repeater getFirstOutput] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+}
+
+set far_leaves {}
+foreach leaf $unfed {
+  lappend far_leaves $leaf
+  set copy [$block findInst "[$leaf getName]_split"]
+  if {$copy ne "NULL"} {
+    lappend far_leaves $copy
+  }
+}
+set far_fed 0
+if {[llength $far_leaves]} {
+  estimate_parasitics -placement
+  set stage_delay 25.0
+  foreach leaf $far_leaves {
+    set input [clock_input $leaf]
+    set old_net [$input getNet]
+    set leaf_mean [leaf_mean_arrival $leaf]
+    set own_delay [expr {$leaf_mean - [pin_arrival $leaf $input]}]
+    set target [expr {$clk_mean - $own_delay}]
+    lassign [$input getAvgXY] found leaf_x leaf_y
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $leaf || [[$inst getMaster] getType] ne "CORE"} continue
+      if {[regexp {^(clock_input|clock_top_delay|clkbuf_spine|clkbuf_sram)} [$inst getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      if {$output eq [$old_net getFirstOutput]} continue
+      set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+      if {$cell eq "" || ![get_property $cell is_buffer] || [is_register_leaf $inst]} continue
+      set arrival [pin_arrival $inst $output]
+      if {$arrival eq ""} continue
+      lassign [$output getAvgXY] found x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      set repeaters [expr {max(1, int(ceil($distance / double([ord::microns_to_dbu 80.0])))) - 1}]
+      lappend candidates [list $inst $arrival $repeaters $distance]
+    }
+    set best ""
+    set tried {}
+    for {set try 1} {$try <= 4} {incr try} {
+      # Best candidate by the estimate, nearer first among equals
+      set pick ""
+      foreach candidate $candidates {
+        lassign $candidate inst arrival repeaters distance
+        if {$inst in $tried} continue
+        set error [expr {abs($arrival + $repeaters * $stage_delay - $target)}]
+        set key [expr {$error + 0.05 * [ord::dbu_to_microns $distance]}]
+        if {$pick eq "" || $key < [lindex $pick 1]} {
+          set pick [list $candidate $key]
+        }
+      }
+      if {$pick eq ""} break
+      lassign [lindex $pick 0] source arrival repeaters distance
+      lappend tried $source
+      set chain [far_feed "clkbuf_far_${far_fed}_$try" $source $leaf]
+      estimate_parasitics -placement
+      set late [expr {[leaf_mean_arrival $leaf] - $clk_mean}]
+      set reached [pin_arrival $leaf $input]
+      if {[llength $chain]} {
+        set stage_delay [expr {($reached - $arrival) / [llength $chain]}]
+      }
+      puts [format "Clock: far leaf %s from %s (%d repeaters, %.1f um): %.1f ps off the mean" [$leaf getName] \
+        [$source getName] [llength $chain] [ord::dbu_to_microns $distance] $late]
+      if {$best eq "" || abs($late) < abs([lindex $best 0])} {
+        set best [list $late $source]
+      }
+      undo_far_feed $leaf $old_net $chain
+      if {abs($late) <= 10.0} break
+    }
+    if {$best eq ""} {
+      utl::error FLW 931 "Far leaf [$leaf getName] has no clock buffer to feed it"
+    }
+    lassign $best late source
+    far_feed "clkbuf_far_${far_fed}" $source $leaf
+    remove_unloaded $old_net
+    estimate_parasitics -placement
+    puts [format "Clock: far leaf %s now fed from %s, %.1f ps off the mean" [$leaf getName] [$source getName] \
+      [expr {[leaf_mean_arrival $leaf] - $clk_mean}]]
+    incr far_fed
+  }
+}
+puts "Clock: $far_fed far leaves fed by repeaters"
 
 # Far clock gates
 # A clock gate stands at its registers' centre, and the tree builder may still
