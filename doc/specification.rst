@@ -744,11 +744,17 @@ The builder joins a small group of registers far from the others to the
 nearest branch of its last level, and the buffers that then repair the long
 wire make those registers late (at the top, the ``room_seen`` registers
 beside the partitions' pins came about 100 ps after the rest). After the tree
-is built, a register leaf more than 25 ps behind the mean is therefore fed
-from the nearest tree buffer whose output comes early enough for it. The move
-is made at the highest buffer that serves that leaf alone, within 80 um, or
-else at the leaf itself, within 160 um, and buffers left without a load are
-removed.
+is built, a leaf (a register leaf buffer or a clock gate) more than 20 ps
+behind the mean is therefore fed from the nearest tree buffer whose output
+comes early enough for it. The move is made at the highest buffer that serves
+that leaf alone, or else at the leaf itself, in both cases within 80 um. A
+late leaf with no such buffer within 80 um gets a feed of its own: a chain of
+repeaters at most 80 um apart from the clock buffer that lands its registers
+nearest the mean, chosen by an estimate of the chain's delay and measured (at
+most four tries; the best stays). Buffers left without a load are removed. A
+register leaf whose sinks spread over more than 40 um is split in two along
+the longer side of their box, where the larger part spreads least, and each
+buffer stands at the centre of its part.
 
 SRAM clock pins are
 taken off the net before the tree is built and then hung on a copy of the
