@@ -182,3 +182,33 @@ taps and macros over the core.
      - 0 (global route)
      - 64 (M6.AUX.3, 219 of 1,092 windows)
      - 74.6%
+   * - :doc:`closure_third`
+     - 73fd971 (in a scratch clone)
+     - ``bnd_top``
+     - clock tree and global route with the far-leaf feed, on the partition of dd28a6b
+     - +27.6 (global route)
+     - 0
+     - +10.3 (worst of SS and FF)
+     - 0 (global route)
+     - not run
+     - 74.6%
+   * - :doc:`closure_third`
+     - ff63de0
+     - ``bnd_carrier``
+     - ``make signoff`` from a clean checkout, whole sign-off
+     - +27.5
+     - 0
+     - +28.6 / +9.9
+     - 0 (global route)
+     - 0 (38 of 190 windows)
+     - 55.2%
+   * - :doc:`closure_third`
+     - ff63de0
+     - ``bnd_top``
+     - ``make signoff`` from a clean checkout, whole sign-off
+     - +21.2
+     - 0
+     - +26.9 / +5.0
+     - 0 (global route)
+     - 0 (219 of 1,092 windows)
+     - 74.6%

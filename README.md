@@ -19,61 +19,54 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
-The design is **not signed off**. The partition `bnd_carrier` is signed off
-(SIGNOFF PASS); the top `bnd_top` is SIGNOFF OPEN, with its port register
-skew and one DRC rule open.
+Both levels are **signed off**: one `make signoff` from a clean checkout of
+ff63de0 gave SIGNOFF PASS for the partition `bnd_carrier` (29 checks pass)
+and for the top `bnd_top` (31 checks pass). The design is **not released**:
+one own check, the manufacturability report, fails on clock trunk below M5,
+and that row stays in `signoff/pending`.
 
-`make signoff` ran on a fresh clone of dd28a6b with 8 threads in 13,115 s
-(3 h 39 min), both levels to GDS in 10,117 s. Its sign-off runs read a
-pending list that still held rows this build closed, so each ended FAIL on
-a row under which nothing failed (the top's also on a DRC rule that was not
-yet on the list). The clone was brought forward by two
-commits that change only `signoff/pending` (33bc608, b56b763), and each
-level's whole run was made again on the same build: the partition gives
-SIGNOFF PASS (29 checks pass), the top SIGNOFF OPEN (29 pass; open: clocks
-and drc). The scan shift simulation, the reset check on both netlists, flat
-timing and the shares (IR-drop sum 2.73%) pass. The flat clock tree and the
-manufacturability report fail.
+`make signoff` ran on that clone with 8 threads in 14,172 s (3 h 56 min),
+both levels to GDS in 10,622 s, with no change to the clone during the run.
+Every step passes except `manufacturability`: both sign-off runs, the scan
+shift simulation, the reset check on both netlists, flat timing, the flat
+clock tree (`clk` skew 99.6 ps at SS and 70.1 ps at FF against 100 ps) and
+the shares (IR-drop sum 2.73% of 3%).
 
-Closed in this round: the partition's clock slew (a wide leaf now splits
-where its larger part spreads least: 39.2 ps at TT), the top's clock slew
-(44.0 ps), the top's IR drop at the bump sites (1.89% with M8 over the
-partitions and a second M8 pair west of them, was 3.61%), and the IR-drop
-sum (2.73%, was 4.44%).
+Closed in this round: the top's port register skew (29.6 ps at SS, was
+76.6 ps against 55.6 ps), by a repeater feed of its own for a late clock
+leaf with no earlier buffer within 80 um; the flat `clk` skew (99.6 ps at
+SS, was 132.4 ps), by the same fix; and the top's DRC rule M6.AUX.3 at the
+grid's copied M5-M8 stacks (0 markers, was 64), by the M6 patch that pdngen
+draws at its own stacks.
 
-Open at the top: port register skew of 76.6 ps at SS (limit 55.6 ps) on one
-register, `room_seen[24]`, whose leaf buffer hangs on a tree buffer 190 um
-away; and 64 markers of DRC rule M6.AUX.3 at the M5-M8 stacks that the grid
-script copies over the SRAM macros, which lacked the M6 patch that pdngen
-draws at its own stacks (fixed in e150534, not yet built). Own checks open:
-flat `clk` skew of 132.4 ps at SS and 101.3 ps at FF (target 100), from that
-same leaf, and clock trunk below M5 (254 um in the partition, 135 um at the
-top). Every remaining miss is a row in `signoff/pending`.
+Open: the clock trunks have 254.2 um (partition) and 137.1 um (top) below
+M5 beyond the pin stubs, mostly short M4 hops between neighbouring buffers
+of a trunk net, after three attempts; the target is none. This keeps
+release 1.0 back.
 
-Figures come from that `make signoff` run and the two whole runs on its
-build (`runs/closure_second.rst`). The record check passes at both levels
-against `runs/signoff.csv`, which holds the figures of the build of b539a0b
-(within 2%, slack within 2% of the period). Every figure that rests on the
-SRAM macros' typical-only views is an estimate.
+Figures come from that run (`runs/closure_third.rst`). The record check
+passes at both levels against `runs/signoff.csv`, which holds the figures of
+the build of b539a0b (within 2%, slack within 2% of the period). Every
+figure that rests on the SRAM macros' typical-only views is an estimate.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup slack, SS / TT / FF, `func` | met | +27.5 / +55.0 / +68.5 ps | +13.8 / +167.7 / +247.6 ps | `signoff run` (slack) |
-| Hold slack, SS / TT / FF | met | +28.6 / +17.5 / +9.9 ps | +23.8 / +17.3 / +9.5 ps | `signoff run` (slack) |
-| Setup slack, SS, `shift` | met | +5.75 ns | +0.50 ns | `signoff run` (slack) |
-| Flat setup / hold, `func` | met | | +3.5 ps SS / +9.5 ps FF | `make flat-timing` |
-| Flat `clk` skew, insertion | 100 ps, 600 ps | | 132.4 ps SS, 101.3 ps FF (open); 525.7 ps | `make clock-tree` |
-| Clock skew, port register skew | port skew 55.6 ps | 43.2 ps, 29.6 ps | 102.5 ps, 76.6 ps (open) | `signoff run` (clocks) |
-| Clock slew at TT | 60 ps | 39.2 ps | 44.0 ps | `signoff run` (clocks) |
+| Setup slack, SS / TT / FF, `func` | met | +27.5 / +55.0 / +68.5 ps | +21.2 / +125.8 / +177.8 ps | `signoff run` (slack) |
+| Hold slack, SS / TT / FF | met | +28.6 / +17.5 / +9.9 ps | +26.9 / +19.2 / +5.0 ps | `signoff run` (slack) |
+| Setup slack, SS, `shift` | met | +5.75 ns | +0.49 ns | `signoff run` (slack) |
+| Flat setup / hold, `func` | met | | +20.7 ps SS / +5.0 ps FF | `make flat-timing` |
+| Flat `clk` skew, insertion | 100 ps, 600 ps | | 99.6 ps SS, 70.1 ps FF; 484.9 ps | `make clock-tree` |
+| Clock skew, port register skew | port skew 55.6 ps | 43.2 ps, 29.6 ps | 60.8 ps, 29.6 ps | `signoff run` (clocks) |
+| Clock slew at TT | 60 ps | 39.2 ps | 45.6 ps | `signoff run` (clocks) |
 | Data slew | 320 ps | met | met | `signoff run` (electrical) |
 | Static IR drop | 1% partition, 2% top, 3% together | 0.84% | 1.89% at bump sites; sum 2.73% | `signoff run` (ir), `make shares` |
-| DRC, LVS | clean | 0 (sampled windows), clean | 64 markers of M6.AUX.3 (open; 219 of 1,092 windows), LVS clean | `signoff run` (drc, lvs) |
+| DRC, LVS | clean | 0 (38 of 190 windows), clean | 0 (219 of 1,092 windows), clean | `signoff run` (drc, lvs) |
 | Reserved M7 tracks | none used | nothing on M7 | 0 shapes on 1,013 tracks | `make manufacturability` |
-| Clock trunks on M5 and above | all | 254 um below M5 (open) | 135 um below M5 (open) | `make manufacturability` |
+| Clock trunks on M5 and above | all | 254 um below M5 (open) | 137 um below M5 (open) | `make manufacturability` |
 | Padding on qualifying cells | every one | 7,486, none crowded | 7,501, none crowded | `make manufacturability` |
-| SLVT share | at most 35% | 15.4% | 16.3% | `make shares` |
+| SLVT share | at most 35% | 15.4% | 16.4% | `make shares` |
 | Utilization | partition 52% at the start | 55.2% | 74.6% | `signoff run` (placement) |
-| Placed cells | about 21,000 / 23,700 | 20,931 | 24,216 | `signoff run` (placement) |
+| Placed cells | about 21,000 / 23,700 | 20,931 | 24,136 | `signoff run` (placement) |
 | Scan chains | stitched, every chain shifts | 4 chains, pass | 20 chains, pass | `make scansim` |
 | No unknown control output after reset | none | none (RTL and netlist) | none (RTL and netlist) | `make xreset`, `make xreset-netlist` |
 | Ingress throughput (workload) | at least 127 bits/cycle | | 128.00 | bench `workload` |
@@ -95,10 +88,10 @@ held for the whole flush, and at the top a free-block bit on a first-and-last
 beat, which never occurs. The top mutant that moved one grant by a cycle
 after a timeout flush is now caught by the bench.
 
-`.ci/run` passed on a fresh clone of 33bc608 with its own build folder and an
-empty `HOME`, in 33 min 7 s with 6 jobs while the clean run's top went on
-beside it. Later commits change the pending list, documents, run records and
-the grid script `flow/bnd_top/m8_strip.tcl`, which CI does not run.
+`.ci/run` passed on a fresh clone of d407d93 with its own build folder and an
+empty `HOME`, in 46 min 31 s with 4 jobs while the clean run went on beside
+it. Later commits change the pending list, documents, run records and
+pictures.
 
 ## Tools
 
