@@ -4,7 +4,7 @@ Celestine-BND integration notes
 
 .. |run| replace:: clean build of c8392c1 (flow of 2af13ba)
 .. |build| replace:: clean build of b539a0b
-.. |grid| replace:: clean build of dd28a6b
+.. |final| replace:: clean build of ff63de0
 
 Celestine-BND comes to the chip as one hard block, ``bnd_top``, placed
 between the Ethernet switch and the four radio transmit chains. Packets enter
@@ -16,13 +16,15 @@ with the top logic and its three SRAM macros west of them. Ports and registers
 are specified in *Celestine-BND interface*, and the behaviour behind them in
 *Celestine-BND bonding distributor*.
 
-The block is not signed off, and what is still open is listed under Open
-items. Measured figures come from three runs: the |grid| (run record
-*Closure runs, second clean build*) for IR drop, the |build| (run record
-*Closure runs: budgets, clock tree and ECO*) for clocks, and the |run| (run
-record *make signoff from a clean checkout*) and the hand-off views that
-``make handoff`` made from it for the rest. The outline and pins are the same
-in all three. Each table of measured figures names its run.
+Both levels are signed off on the |final| (run record *Closure runs, third
+clean build*). The block is not released: one item of the manufacturability
+report is open, listed under Open items. Measured figures come from four
+runs: the |final| and the hand-off views that ``make handoff`` made from it
+for IR drop, the model's errors and the flat clock figures, the |build| (run
+record *Closure runs: budgets, clock tree and ECO*) for the clock table and
+the scan chains, and the |run| (run record *make signoff from a clean
+checkout*) for the rest. The outline and pins are the same in all four. Each
+table of measured figures names its run.
 
 Outline and pins
 ================
@@ -184,13 +186,17 @@ late derate. The timing model's ``min_clock_tree_path`` and
 
 The earliest ``clk`` sink is a hash seed register, and the latest is a
 weight register of the sequencer behind a leaf that the clock-tree script fed
-from a buffer 149 um away (at FF a ``room_seen`` register). The sign-off mean
+from a buffer 149 um away (at FF a ``room_seen`` register). On the |final|,
+where such a leaf gets a repeater feed of its own, the flat ``clk`` figures
+are 385.3 to 484.9 ps at SS (skew 99.6 ps, from a partition's SRAM clock to a
+hash register) and 244.2 to 314.3 ps at FF (skew 70.1 ps), with a sign-off
+mean of 415.8 ps at SS and 255.6 ps at FF. The sign-off mean
 is the mean arrival at the top's registers, which the port budgets count from.
 Sign-off takes it in its own session, so it need not fall inside the flat
 range, and for ``hclk`` it lies a few ps below the flat earliest. The model's
 tree paths leave out the driver on the clock pin and the late derate. Use the
 flat figures for the latest insertion. The specification's targets are 100 ps
-of skew and 600 ps of insertion delay, and the skew at SS is still open.
+of skew and 600 ps of insertion delay, both met on the |final|.
 
 Resets
 ======
@@ -349,7 +355,7 @@ M6 pins. The top is fed at the plan's bump sites: each rail has a bump every
 50 um in both directions (``VSS`` offset by 25 um from ``VDD``), and each
 bump's 16 um pad feeds the M9 straps of its rail under it at three points.
 
-.. list-table:: Static IR drop, worst rail, |grid|
+.. list-table:: Static IR drop, worst rail, |final|
    :header-rows: 1
 
    * - Level
@@ -365,7 +371,7 @@ bump's 16 um pad feeds the M9 straps of its rail under it at three points.
    * - ``bnd_top``
      - 150.7 mW, partitions included
      - 2.0%
-     - 1.89% (13.2 mV, ``VDD``); ``VSS`` 1.77% (12.4 mV)
+     - 1.89% (13.2 mV, ``VDD``); ``VSS`` 1.78% (12.5 mV)
      - supply pins of ``u_carrier2``; bucket-table macro for ``VSS``
    * - both levels
      -
@@ -480,8 +486,9 @@ Hand-off views
 final database is missing, or if a manufacturability report is older than its
 database. Every view is read back by a check that must pass, and ``make
 handoff-selftest`` feeds those checks broken copies that each must fail. On
-the |run| the hand-off took 9 min 43 s with two threads, and on the |build|
-9 min 34 s, and every read-back passed both times.
+the |run| the hand-off took 9 min 43 s with two threads, on the |build|
+9 min 34 s, and on the |final| 12 min 52 s beside other runs; every read-back
+passed each time.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +542,7 @@ arcs on ``scan_en`` and ``test_mode``, which are constant in ``func``, or on
 ``ahb_htrans[0]``, which the block does not read (bit 1 alone separates NONSEQ
 and SEQ from IDLE and BUSY).
 
-.. list-table:: Error of the model in ps (model minus flat, no derate, lowest to highest over the ports), hand-off of the |build|
+.. list-table:: Error of the model in ps (model minus flat, no derate, lowest to highest over the ports), hand-off of the |final|
    :header-rows: 1
 
    * - Check
@@ -544,30 +551,32 @@ and SEQ from IDLE and BUSY).
      - Functional ports, FF
      - Scan ports, FF
    * - setup
-     - -3.4 to +1.2
-     - -76.0 to 0.0
-     - -0.9 to +0.5
-     - -51.0 to -0.4
+     - -2.0 to +2.5
+     - -77.7 to +0.1
+     - -0.9 to +4.7
+     - -54.0 to 0.0
    * - hold
-     - -3.3 to -0.1
-     - -2.1 to +67.8
-     - -3.2 to 0.0
-     - -0.3 to +34.2
+     - -6.2 to -0.1
+     - -2.4 to +68.5
+     - -9.5 to 0.0
+     - -1.2 to +38.4
    * - clock to output, latest
-     - +18.2 to +51.1
-     - -8.7 to +34.7
-     - +9.7 to +24.1
-     - -15.3 to +14.1
+     - +18.6 to +49.9
+     - -17.4 to +33.9
+     - +9.8 to +23.6
+     - -22.4 to +12.7
    * - clock to output, earliest
-     - +25.5 to +102.4
-     - +19.5 to +54.9
-     - +14.2 to +57.0
-     - +9.5 to +30.2
+     - +25.8 to +99.2
+     - +19.5 to +50.1
+     - +14.1 to +53.7
+     - +3.5 to +28.7
 
 A negative error on setup, hold or the latest clock to output, or a positive
 one on the earliest, is optimistic for the chip. On the functional inputs the
-model matches flat timing within 4 ps. Each output arc holds only the latest
-path, so the earliest clock to output is optimistic by up to 102 ps at SS
+model matches flat timing in setup within 5 ps, and is optimistic in hold by
+up to 6.2 ps at SS and 9.5 ps at FF (the egress credit inputs). Each output
+arc holds only the latest path, so the earliest clock to output is optimistic
+by up to 99 ps at SS
 (``wt_ready``), and a chip register that captures a block output needs that
 margin for hold. The model carries no on-chip variation. The block was closed
 with 5% on cells and nets and 10% on the SRAM macros, and the chip must apply
@@ -577,25 +586,17 @@ each check, is ``timing/model_vs_flat.rst`` in the hand-off folder.
 Open items
 ==========
 
-Every miss of the |grid| stands in the project's pending list. None of them
-concerns a pin or a port budget. The partition signs off on that build.
+Both levels sign off on the |final|. One own check is open and stands in the
+project's pending list; it concerns no pin or port budget.
 
-.. list-table:: Open items, |grid|
+.. list-table:: Open items, |final|
    :header-rows: 1
 
    * - Item
      - Figure
-   * - top port register skew
-     - 76.6 ps at SS on ``room_seen[24]`` (limit 55.6 ps), behind a leaf
-       buffer fed from a tree buffer 190 um away
-   * - top DRC
-     - 64 markers of M6.AUX.3 at the grid's copied M5-M8 stacks over the
-       SRAM macros (fix committed, not yet built)
-   * - flat clock skew
-     - ``clk`` skew 132.4 ps at SS and 101.3 ps at FF against 100 ps, from the
-       same leaf
    * - clock trunk layers
-     - 254 um (partition) and 135 um (top) of clock trunk below M5
+     - 254 um (partition) and 137 um (top) of clock trunk below M5, mostly
+       M4 between neighbouring buffers of a trunk net
 
 The hand-off views under ``build/handoff`` are made by ``make handoff`` from
 whichever build is present; the figures in the sections above that name the
