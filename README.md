@@ -88,10 +88,9 @@ held for the whole flush, and at the top a free-block bit on a first-and-last
 beat, which never occurs. The top mutant that moved one grant by a cycle
 after a timeout flush is now caught by the bench.
 
-`.ci/run` passed on a fresh clone of d407d93 with its own build folder and an
-empty `HOME`, in 46 min 31 s with 4 jobs while the clean run went on beside
-it. Later commits change the pending list, documents, run records and
-pictures.
+`.ci/run` passed on a fresh clone of 618f127 with its own build folder and an
+empty `HOME`, in 37 min 40 s with 6 jobs (and on d407d93 in 46 min 31 s with
+4 jobs, beside the clean run). Later commits change documents only.
 
 ## Tools
 
