@@ -5,6 +5,7 @@ Celestine-BND integration notes
 .. |run| replace:: clean build of c8392c1 (flow of 2af13ba)
 .. |build| replace:: clean build of b539a0b
 .. |final| replace:: clean build of ff63de0
+.. |release| replace:: release 1.0 build of 6e75da4
 
 Celestine-BND comes to the chip as one hard block, ``bnd_top``, placed
 between the Ethernet switch and the four radio transmit chains. Packets enter
@@ -16,15 +17,18 @@ with the top logic and its three SRAM macros west of them. Ports and registers
 are specified in *Celestine-BND interface*, and the behaviour behind them in
 *Celestine-BND bonding distributor*.
 
-Both levels are signed off on the |final| (run record *Closure runs, third
-clean build*). The block is not released: one item of the manufacturability
-report is open, listed under Open items. Measured figures come from four
-runs: the |final| and the hand-off views that ``make handoff`` made from it
-for IR drop, the model's errors and the flat clock figures, the |build| (run
-record *Closure runs: budgets, clock tree and ECO*) for the clock table and
-the scan chains, and the |run| (run record *make signoff from a clean
-checkout*) for the rest. The outline and pins are the same in all four. Each
-table of measured figures names its run.
+Release 1.0 is commit 6e75da4 (run record *Release 1.0 build*). On the
+|release|, a fresh clone that ran ``make signoff`` and ``make handoff``, both
+levels give SIGNOFF PASS, but the block is not signed off: one item of the
+manufacturability report is open, listed under Open items. The |release|
+repeats the |final| (run record *Closure runs, third clean build*) figure for
+figure, since the commits between them change documents only. Measured
+figures come from four runs: the |final| and its hand-off views for IR drop,
+the model's errors and the flat clock figures (the |release| gave the same
+files), the |build| (run record *Closure runs: budgets, clock tree and ECO*)
+for the clock table and the scan chains, and the |run| (run record *make
+signoff from a clean checkout*) for the rest. The outline and pins are the
+same in all of them. Each table of measured figures names its run.
 
 Outline and pins
 ================
@@ -487,8 +491,8 @@ final database is missing, or if a manufacturability report is older than its
 database. Every view is read back by a check that must pass, and ``make
 handoff-selftest`` feeds those checks broken copies that each must fail. On
 the |run| the hand-off took 9 min 43 s with two threads, on the |build|
-9 min 34 s, and on the |final| 12 min 52 s beside other runs; every read-back
-passed each time.
+9 min 34 s, on the |final| 12 min 52 s beside other runs, and on the
+|release| 11 min 44 s beside other runs; every read-back passed each time.
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +590,10 @@ each check, is ``timing/model_vs_flat.rst`` in the hand-off folder.
 Open items
 ==========
 
-Both levels sign off on the |final|. One own check is open and stands in the
-project's pending list; it concerns no pin or port budget.
+Both levels give SIGNOFF PASS on the |release|. One own check is open and
+stands in the project's pending list; it concerns no pin or port budget.
 
-.. list-table:: Open items, |final|
+.. list-table:: Open items, |release|
    :header-rows: 1
 
    * - Item

@@ -212,3 +212,23 @@ taps and macros over the core.
      - 0 (global route)
      - 0 (219 of 1,092 windows)
      - 74.6%
+   * - :doc:`release_1_0`
+     - 6e75da4
+     - ``bnd_carrier``
+     - release 1.0: ``make signoff`` and ``make handoff`` from a clean checkout, whole sign-off
+     - +27.5
+     - 0
+     - +28.6 / +9.9
+     - 0 (global route)
+     - 0 (38 of 190 windows)
+     - 55.2%
+   * - :doc:`release_1_0`
+     - 6e75da4
+     - ``bnd_top``
+     - release 1.0: ``make signoff`` and ``make handoff`` from a clean checkout, whole sign-off
+     - +21.2
+     - 0
+     - +26.9 / +5.0
+     - 0 (global route)
+     - 0 (219 of 1,092 windows)
+     - 74.6%

@@ -19,32 +19,27 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
-Both levels are **signed off**: one `make signoff` from a clean checkout of
-ff63de0 gave SIGNOFF PASS for the partition `bnd_carrier` (29 checks pass)
-and for the top `bnd_top` (31 checks pass). The design is **not released**:
-one own check, the manufacturability report, fails on clock trunk below M5,
-and that row stays in `signoff/pending`.
+Release 1.0 is commit 6e75da4. One fresh clone of it ran `make signoff` and
+`make handoff` with 8 threads: `make signoff` in 14,370 s (3 h 59 min), with
+SIGNOFF PASS for the partition `bnd_carrier` (29 checks pass) and for the
+top `bnd_top` (31 checks pass), and `make handoff` in 704 s, with every
+view built and read back (`runs/release_1_0.rst`).
 
-`make signoff` ran on that clone with 8 threads in 14,172 s (3 h 56 min),
-both levels to GDS in 10,622 s, with no change to the clone during the run.
-Every step passes except `manufacturability`: both sign-off runs, the scan
-shift simulation, the reset check on both netlists, flat timing, the flat
-clock tree (`clk` skew 99.6 ps at SS and 70.1 ps at FF against 100 ps) and
-the shares (IR-drop sum 2.73% of 3%).
-
-Closed in this round: the top's port register skew (29.6 ps at SS, was
-76.6 ps against 55.6 ps), by a repeater feed of its own for a late clock
-leaf with no earlier buffer within 80 um; the flat `clk` skew (99.6 ps at
-SS, was 132.4 ps), by the same fix; and the top's DRC rule M6.AUX.3 at the
-grid's copied M5-M8 stacks (0 markers, was 64), by the M6 patch that pdngen
-draws at its own stacks.
+The design is **not signed off**: one own check, the manufacturability
+report, fails on clock trunk below M5 at both levels, and that item stays in
+`signoff/pending`. For the same reason `signoff run --release` was not run.
+Every other step of `make signoff` passes: both sign-off runs, the scan shift
+simulation, the reset check on both netlists, flat timing, the flat clock
+tree (`clk` skew 99.6 ps at SS and 70.1 ps at FF against 100 ps) and the
+shares (IR-drop sum 2.73% of 3%).
 
 Open: the clock trunks have 254.2 um (partition) and 137.1 um (top) below
-M5 beyond the pin stubs, mostly short M4 hops between neighbouring buffers
-of a trunk net, after three attempts; the target is none. This keeps
-release 1.0 back.
+M5 beyond the pin stubs in release 1.0, mostly short M4 hops between
+neighbouring buffers of a trunk net; the target is none. This keeps the
+design from sign-off and release 1.0 from the release bars.
 
-Figures come from that run (`runs/closure_third.rst`). The record check
+Figures come from the release build, which repeats the third clean build of
+ff63de0 figure for figure (`runs/closure_third.rst`). The record check
 passes at both levels against `runs/signoff.csv`, which holds the figures of
 the build of b539a0b (within 2%, slack within 2% of the period). Every
 figure that rests on the SRAM macros' typical-only views is an estimate.
