@@ -761,7 +761,9 @@ taken off the net before the tree is built and then hung on a copy of the
 nearest leaf buffer of the register tree, fed one level up, which clocks each
 SRAM close to the registers' mean arrival. Trunk nets, those from the root to
 the last buffer level, route on M5 and above (M5 and M6 in the partition, M5
-to M7 at the top); leaf nets stay on the signal layers.
+to M7 at the top), below it only in the via stacks at their own pins; they
+are routed alone before the other nets, with M2 to M4 open only near their
+pins, and then fixed. Leaf nets stay on the signal layers.
 
 At the top the partitions' ``clk`` pins also come off the net. A spine of
 ``BUFx16f`` buffers, at most 80 um apart, runs from the clock input east to a

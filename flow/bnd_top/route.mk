@@ -4,6 +4,14 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/route_layers.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 
+# Before detailed routing the trunk nets are routed alone on M5 and above,
+# with M2 to M4 open only within 0.45 um of a trunk pin, and then fixed
+# (flow/scripts/trunk_route.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/trunk_route.tcl
+export TRUNK_WINDOW_M2 = 0.45
+export TRUNK_WINDOW_M3 = 0.45
+export TRUNK_WINDOW_M4 = 0.45
+
 # Repair at global route
 # Slew is repaired to 20% under the kit's 320 ps limit and setup to 15 ps of
 # slack, because detailed routing added up to 60 ps of slew and 15 ps of delay
