@@ -232,3 +232,23 @@ taps and macros over the core.
      - 0 (global route)
      - 0 (219 of 1,092 windows)
      - 74.6%
+   * - :doc:`trunk_routing`
+     - 139a89c (scratch, on the global-routed database of ff63de0)
+     - ``bnd_top``
+     - trunk routing pass alone, three passes; clock trunk below M5 off the stubs 0.19 um (was 137.1)
+     - not measured
+     - not measured
+     - not measured
+     - 0 (trunk global route)
+     - not run
+     - 74.6%
+   * - :doc:`trunk_routing`
+     - earlier version (scratch, on the global-routed database of ff63de0)
+     - ``bnd_carrier``
+     - trunk routing pass alone, M2 open; clock trunk below M5 off the stubs 0.29 um (was 254.2)
+     - not measured
+     - not measured
+     - not measured
+     - 0 (trunk global route)
+     - not run
+     - 55.2%

@@ -36,7 +36,16 @@ shares (IR-drop sum 2.73% of 3%).
 Open: the clock trunks have 254.2 um (partition) and 137.1 um (top) below
 M5 beyond the pin stubs in release 1.0, mostly short M4 hops between
 neighbouring buffers of a trunk net; the target is none. This keeps the
-design from sign-off and release 1.0 from the release bars.
+design from sign-off and release 1.0 from the release bars. A fourth attempt
+landed after the release, in 139a89c: before the flow's detailed
+routing, the trunk nets are routed alone on M5 and above, with M2 to M4
+open only at their own pins, and then fixed (`flow/scripts/trunk_route.tcl`).
+On copies of the global-routed databases of the third clean build (ff63de0)
+it left 0.19 um on one net at the top (from 137.1 um), and an earlier
+version with M2 open left 0.29 um on two nets in the partition (from
+254.2 um); the flow's own detailed routing then kept the fixed trunk as it
+was, with no violation, in the partition (`runs/trunk_routing.rst`). It has
+not yet run in a clean build, so no figure below comes from it.
 
 Figures come from the release build, which repeats the third clean build of
 ff63de0 figure for figure (`runs/closure_third.rst`). The record check
