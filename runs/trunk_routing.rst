@@ -65,7 +65,13 @@ manufacturability report's own rule on the written database (partition,
      - top 1 net (0.14 um) after the first pass and 1 net after three: one
        M4 jog of 0.19 um between two M5 tracks with its 2 vias, on
        ``clknet_3_2_0_clk_tree5067_regs``; the report gives the same
-       0.19 um (2,886 um on M5 and above). 3,313 s for the three passes
+       0.19 um (2,886 um on M5 and above). 3,313 s for the three passes.
+       Partition, first pass: 3 nets (0.38 um), the same three M4 jogs as
+       with the 60 nm wall and M2 open (run stopped after the first pass)
+   * - V4 blocked with M4's windows as well (partition, first pass)
+     - the same three jogs, with their V4 vias inside the V4 blockage: the
+       router makes these jogs through blockages it otherwise keeps.
+       Not kept
 
 What landed
 ===========
@@ -84,9 +90,11 @@ the top with 5 threads beside other runs.
 Open
 ====
 
-On the final version the flow's detailed routing over the fixed trunk, and
-the partition's trunk pass, had not finished when this record was written.
-The figures of release 1.0 do not come from this flow;
+On the final version, the flow's detailed routing over the fixed trunk at
+the top had not finished when this record was written, and the
+partition's second and third passes were not run. The remaining strays are
+M5 jogs of 0.1 to 0.2 um through M4 (two V4 vias each), placed inside the
+blockages; why the router allows them there is not known. The figures of release 1.0 do not come from this flow;
 the next clean build judges the trunk, the clock skew (the flat ``clk`` skew
 met its target by 0.4 ps at SS in release 1.0, and trunk wire moved from M4
 to M5 and M6 changes the tree's delays) and DRC.

@@ -41,9 +41,9 @@ landed after the release, in 139a89c: before the flow's detailed
 routing, the trunk nets are routed alone on M5 and above, with M2 to M4
 open only at their own pins, and then fixed (`flow/scripts/trunk_route.tcl`).
 On copies of the global-routed databases of the third clean build (ff63de0)
-it left 0.19 um on one net at the top (from 137.1 um), and an earlier
-version with M2 open left 0.29 um on two nets in the partition (from
-254.2 um); the flow's own detailed routing then kept the fixed trunk as it
+it left 0.19 um on one net at the top (from 137.1 um), and in the
+partition 0.38 um on three nets after its first pass (from 254.2 um; an
+earlier version with M2 open reached 0.29 um on two nets after three); the flow's own detailed routing then kept the fixed trunk as it
 was, with no violation, in the partition (`runs/trunk_routing.rst`). It has
 not yet run in a clean build, so no figure below comes from it.
 
@@ -92,9 +92,8 @@ held for the whole flush, and at the top a free-block bit on a first-and-last
 beat, which never occurs. The top mutant that moved one grant by a cycle
 after a timeout flush is now caught by the bench.
 
-`.ci/run` passed on a fresh clone of 618f127 with its own build folder and an
-empty `HOME`, in 37 min 40 s with 6 jobs (and on d407d93 in 46 min 31 s with
-4 jobs, beside the clean run). Later commits change documents only.
+`.ci/run` passed on a fresh clone of 49b872b with its own build folder and an
+empty `HOME`, in 37 min 51 s with 6 jobs, beside scratch routing runs.
 
 ## Tools
 
