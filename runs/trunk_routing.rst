@@ -90,9 +90,14 @@ the top with 5 threads beside other runs.
 Open
 ====
 
-On the final version, the flow's detailed routing over the fixed trunk at
-the top had not finished when this record was written, and the
-partition's second and third passes were not run. The remaining strays are
+On the landed version at the top, the trunk's three passes were followed by
+the flow's detailed routing of all 25,021 nets over the fixed trunk (5
+threads, 2,763 s): 0 violations after the last iteration (8,605 after the
+first, against 8,402 in the third clean build), the trunk unchanged at
+0.19 um below M5 and 2,886 um on M5 and above, all 52 trunk wires still
+FIXED, nothing on the reserved M7 tracks and padding met, by the
+manufacturability report on the written database. The partition's second
+and third passes were not run with the landed version. The remaining strays are
 M5 jogs of 0.1 to 0.2 um through M4 (two V4 vias each), placed inside the
 blockages; why the router allows them there is not known. The figures of release 1.0 do not come from this flow;
 the next clean build judges the trunk, the clock skew (the flat ``clk`` skew

@@ -43,9 +43,10 @@ open only at their own pins, and then fixed (`flow/scripts/trunk_route.tcl`).
 On copies of the global-routed databases of the third clean build (ff63de0)
 it left 0.19 um on one net at the top (from 137.1 um), and in the
 partition 0.38 um on three nets after its first pass (from 254.2 um; an
-earlier version with M2 open reached 0.29 um on two nets after three); the flow's own detailed routing then kept the fixed trunk as it
-was, with no violation, in the partition (`runs/trunk_routing.rst`). It has
-not yet run in a clean build, so no figure below comes from it.
+earlier version with M2 open reached 0.29 um on two nets after three).
+The flow's own detailed routing then kept the fixed trunk unchanged, with
+no violation, at the top (`runs/trunk_routing.rst`). It has not yet run
+in a clean build, so no figure below comes from it.
 
 Figures come from the release build, which repeats the third clean build of
 ff63de0 figure for figure (`runs/closure_third.rst`). The record check
