@@ -5,7 +5,8 @@ Celestine-BND integration notes
 .. |run| replace:: clean build of c8392c1 (flow of 2af13ba)
 .. |build| replace:: clean build of b539a0b
 .. |final| replace:: clean build of ff63de0
-.. |release| replace:: release 1.0 build of 6e75da4
+.. |rel10| replace:: release 1.0 build of 6e75da4
+.. |release| replace:: release 1.1 build (clean build of afc2f67)
 
 Celestine-BND comes to the chip as one hard block, ``bnd_top``, placed
 between the Ethernet switch and the four radio transmit chains. Packets enter
@@ -17,18 +18,20 @@ with the top logic and its three SRAM macros west of them. Ports and registers
 are specified in *Celestine-BND interface*, and the behaviour behind them in
 *Celestine-BND bonding distributor*.
 
-Release 1.0 is commit 6e75da4 (run record *Release 1.0 build*). On the
-|release|, a fresh clone that ran ``make signoff`` and ``make handoff``, both
-levels give SIGNOFF PASS, but the block is not signed off: one item of the
-manufacturability report is open, listed under Open items. The |release|
-repeats the |final| (run record *Closure runs, third clean build*) figure for
-figure, since the commits between them change documents only. Measured
-figures come from four runs: the |final| and its hand-off views for IR drop,
-the model's errors and the flat clock figures (the |release| gave the same
-files), the |build| (run record *Closure runs: budgets, clock tree and ECO*)
-for the clock table and the scan chains, and the |run| (run record *make
-signoff from a clean checkout*) for the rest. The outline and pins are the
-same in all of them. Each table of measured figures names its run.
+Release 1.1 is signed off (run record *Release 1.1 build: fifth clean
+build, signed off*). On the |release|, a fresh clone that ran ``make
+signoff`` and ``make handoff``, both levels give SIGNOFF PASS, also under
+the release bars, and every project check of ``make signoff`` passes;
+nothing is pending. Release 1.1 changes only documents and the pending list
+after afc2f67. Measured figures come from the |release| and its hand-off
+views for the model's errors and the flat clock figures, and from earlier
+runs that name their run: the |final| (run record *Closure runs, third clean
+build*) for IR drop, the |build| (run record *Closure runs: budgets, clock
+tree and ECO*) for the clock table and the scan chains, and the |run| (run
+record *make signoff from a clean checkout*) for the rest. The outline and
+pins are the same in all of them. The |release| gives the same IR drop
+(0.84% and 1.89%) as the |final|. Each table of measured figures names its
+run.
 
 Outline and pins
 ================
@@ -194,13 +197,18 @@ from a buffer 149 um away (at FF a ``room_seen`` register). On the |final|,
 where such a leaf gets a repeater feed of its own, the flat ``clk`` figures
 are 385.3 to 484.9 ps at SS (skew 99.6 ps, from a partition's SRAM clock to a
 hash register) and 244.2 to 314.3 ps at FF (skew 70.1 ps), with a sign-off
-mean of 415.8 ps at SS and 255.6 ps at FF. The sign-off mean
+mean of 415.8 ps at SS and 255.6 ps at FF. On the |release|, with the clock
+trunks on M5 and above, they are 385.0 to 478.5 ps at SS (skew 93.5 ps, from
+a partition's SRAM clock to an ingress buffer register) and 245.1 to 302.6
+ps at FF (skew 57.5 ps), with a sign-off mean of 418.8 ps at SS and 256.3 ps
+at FF. The sign-off mean
 is the mean arrival at the top's registers, which the port budgets count from.
 Sign-off takes it in its own session, so it need not fall inside the flat
 range, and for ``hclk`` it lies a few ps below the flat earliest. The model's
 tree paths leave out the driver on the clock pin and the late derate. Use the
 flat figures for the latest insertion. The specification's targets are 100 ps
-of skew and 600 ps of insertion delay, both met on the |final|.
+of skew and 600 ps of insertion delay, both met on the |final| and on the
+|release|.
 
 Resets
 ======
@@ -491,8 +499,9 @@ final database is missing, or if a manufacturability report is older than its
 database. Every view is read back by a check that must pass, and ``make
 handoff-selftest`` feeds those checks broken copies that each must fail. On
 the |run| the hand-off took 9 min 43 s with two threads, on the |build|
-9 min 34 s, on the |final| 12 min 52 s beside other runs, and on the
-|release| 11 min 44 s beside other runs; every read-back passed each time.
+9 min 34 s, on the |final| 12 min 52 s beside other runs, on the |rel10|
+11 min 44 s beside other runs, and on the |release| 8 min 29 s beside the
+release runs of sign-off; every read-back passed each time.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +555,7 @@ arcs on ``scan_en`` and ``test_mode``, which are constant in ``func``, or on
 ``ahb_htrans[0]``, which the block does not read (bit 1 alone separates NONSEQ
 and SEQ from IDLE and BUSY).
 
-.. list-table:: Error of the model in ps (model minus flat, no derate, lowest to highest over the ports), hand-off of the |final|
+.. list-table:: Error of the model in ps (model minus flat, no derate, lowest to highest over the ports), hand-off of the |release|
    :header-rows: 1
 
    * - Check
@@ -555,32 +564,32 @@ and SEQ from IDLE and BUSY).
      - Functional ports, FF
      - Scan ports, FF
    * - setup
-     - -2.0 to +2.5
-     - -77.7 to +0.1
-     - -0.9 to +4.7
-     - -54.0 to 0.0
+     - -2.0 to +1.3
+     - -68.2 to +0.2
+     - -0.9 to +4.9
+     - -44.5 to -0.2
    * - hold
-     - -6.2 to -0.1
-     - -2.4 to +68.5
-     - -9.5 to 0.0
-     - -1.2 to +38.4
+     - -6.0 to 0.0
+     - -2.2 to +59.1
+     - -9.6 to 0.0
+     - -0.9 to +33.3
    * - clock to output, latest
-     - +18.6 to +49.9
-     - -17.4 to +33.9
-     - +9.8 to +23.6
-     - -22.4 to +12.7
+     - +17.3 to +52.3
+     - -11.4 to +36.1
+     - +9.8 to +24.5
+     - -25.6 to +14.5
    * - clock to output, earliest
-     - +25.8 to +99.2
-     - +19.5 to +50.1
-     - +14.1 to +53.7
-     - +3.5 to +28.7
+     - +25.2 to +93.9
+     - +16.6 to +52.3
+     - +14.1 to +53.5
+     - +9.7 to +28.6
 
 A negative error on setup, hold or the latest clock to output, or a positive
 one on the earliest, is optimistic for the chip. On the functional inputs the
 model matches flat timing in setup within 5 ps, and is optimistic in hold by
-up to 6.2 ps at SS and 9.5 ps at FF (the egress credit inputs). Each output
+up to 6.0 ps at SS and 9.6 ps at FF (the egress credit inputs). Each output
 arc holds only the latest path, so the earliest clock to output is optimistic
-by up to 99 ps at SS
+by up to 94 ps at SS
 (``wt_ready``), and a chip register that captures a block output needs that
 margin for hold. The model carries no on-chip variation. The block was closed
 with 5% on cells and nets and 10% on the SRAM macros, and the chip must apply
@@ -590,17 +599,14 @@ each check, is ``timing/model_vs_flat.rst`` in the hand-off folder.
 Open items
 ==========
 
-Both levels give SIGNOFF PASS on the |release|. One own check is open and
-stands in the project's pending list; it concerns no pin or port budget.
-
-.. list-table:: Open items, |release|
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - clock trunk layers
-     - 254 um (partition) and 137 um (top) of clock trunk below M5, mostly
-       M4 between neighbouring buffers of a trunk net
+Nothing is open on the |release|: both levels give SIGNOFF PASS, also under
+the release bars, every project check passes and the project's pending list
+is empty. The |rel10| had one open item, 254 um (partition) and 137 um (top)
+of clock trunk below M5; the |release| has none below M5 off the pin stubs.
+Its thinnest margins, each within its target, are the top's setup slack at
+SS (+8.8 ps, on the input ``wt_weight[8]``), the flat ``clk`` skew at SS (93.5
+of 100 ps), the top's clock slew at TT (52.7 of 60 ps) and hold at FF (+9.9
+ps at the top, +10.0 ps in the partition).
 
 The hand-off views under ``build/handoff`` are made by ``make handoff`` from
 whichever build is present; the figures in the sections above that name the

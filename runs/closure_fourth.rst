@@ -176,3 +176,6 @@ to 148.7 ps at their loads, above the ECO's 62 ps and above the extracted
 stays in ``signoff/pending`` until then. ``make handoff`` ran after
 ``make signoff`` in the clone; its views come from this failing build and are
 not a release.
+
+The clean build of afc2f67 that followed is in the run record *Release 1.1
+build: fifth clean build, signed off*.

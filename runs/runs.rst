@@ -292,3 +292,23 @@ taps and macros over the core.
      - 0 (global route)
      - not run
      - 74.6%
+   * - :doc:`release_1_1`
+     - afc2f67
+     - ``bnd_carrier``
+     - ``make signoff`` from a clean checkout, whole sign-off: SIGNOFF PASS, and SIGNOFF PASS with ``--release``; trunk below M5 off the stubs 0.00 um on the final database
+     - +35.8
+     - 0
+     - +29.4 / +10.0
+     - 0 (global route)
+     - 0 (38 of 190 windows)
+     - 55.2%
+   * - :doc:`release_1_1`
+     - afc2f67
+     - ``bnd_top``
+     - ``make signoff`` from a clean checkout, whole sign-off: SIGNOFF PASS, and SIGNOFF PASS with ``--release``; every own check passes; trunk below M5 off the stubs 0.00 um; flat ``clk`` skew 93.5 ps SS
+     - +8.8
+     - 0
+     - +21.9 / +9.9
+     - 0 (global route)
+     - 0 (219 of 1,092 windows)
+     - 74.6%

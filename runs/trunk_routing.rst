@@ -175,7 +175,9 @@ Open
 The clean build of 021d10b (run record *Closure runs, fourth clean build*)
 left 0.00 um below M5 off the stubs at both levels after the flow's detailed
 routing; its ECO and its patches then failed as described above. The fixes
-657aa21 and da8b60a were judged in scratch runs only: the partition from
+657aa21 and da8b60a were judged in scratch runs first: the partition from
 global routing to a whole sign-off run (SIGNOFF PASS, 0.00 um below M5) and
-the top's ECO on that build's routed database. A clean build of da8b60a or
-later has not run.
+the top's ECO on that build's routed database. The clean build of afc2f67
+(run record *Release 1.1 build: fifth clean build, signed off*) then left
+0.00 um below M5 off the stubs on the final databases of both levels, and
+the manufacturability report passed in it.

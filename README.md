@@ -19,76 +19,61 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
-Release 1.0 is commit 6e75da4. One fresh clone of it ran `make signoff` and
-`make handoff` with 8 threads: `make signoff` in 14,370 s (3 h 59 min), with
-SIGNOFF PASS for the partition `bnd_carrier` (29 checks pass) and for the
-top `bnd_top` (31 checks pass), and `make handoff` in 704 s, with every
-view built and read back (`runs/release_1_0.rst`).
+The design is **signed off**. Release 1.1 is the commit that empties
+`signoff/pending` after afc2f67; the commits after afc2f67 change the pending
+list, the run records, `runs/signoff.csv` and the documents only. One fresh
+clone of afc2f67 ran `make signoff` and `make handoff` with 8 threads
+(`runs/release_1_1.rst`):
 
-The design is **not signed off**: one own check, the manufacturability
-report, fails on clock trunk below M5 at both levels, and that item stays in
-`signoff/pending`. For the same reason `signoff run --release` was not run.
-Every other step of `make signoff` passes: both sign-off runs, the scan shift
-simulation, the reset check on both netlists, flat timing, the flat clock
-tree (`clk` skew 99.6 ps at SS and 70.1 ps at FF against 100 ps) and the
-shares (IR-drop sum 2.73% of 3%).
+- `make signoff`: total PASS in 10,073 s (2 h 48 min). SIGNOFF PASS for the
+  partition `bnd_carrier` (29 checks pass) and for the top `bnd_top` (31
+  checks pass), and every own check passes: the scan shift simulation, the
+  reset check on both netlists, flat timing, the flat clock tree, the
+  manufacturability report and the shares.
+- `signoff run --release` at both levels on that build's results, with the
+  empty pending list: SIGNOFF PASS for both.
+- `make handoff`: 509 s, every view built and read back.
 
-Open: the clock trunks have 254.2 um (partition) and 137.1 um (top) below
-M5 beyond the pin stubs in release 1.0, mostly short M4 hops between
-neighbouring buffers of a trunk net; the target is none. This keeps the
-design from sign-off and release 1.0 from the release bars. Since the
-release, the trunk nets are routed alone after global routing, on M5 and
-above with M2 to M4 open only at their own pins, then fixed
-(`flow/scripts/trunk_route.tcl`, three passes, each in an OpenROAD session
-of its own). A clean build of 021d10b (`runs/closure_fourth.rst`) showed
-that this leaves 0.00 um below M5 at both levels after detailed routing,
-and found two faults that it fixed since: the ECO upsized clock buffers fed
-by trunk nets and routed those nets again on M2 to M4 (1.51 um on one net in
-the partition, 17.62 um on six at the top; 657aa21 keeps such a driver's
-size), and the re-encoding of the trunk as FIXED put the router's patches at
-the origin, which failed routing, DRC and LVS at both levels (da8b60a reads
-them from a DEF). A scratch
-partition build of da8b60a from global routing on gives 0.00 um below M5,
-passes the manufacturability report and gives SIGNOFF PASS. At the top the
-ECO now keeps 10 slow trunk-level clock buffers that it used to upsize (up
-to 107 ps at their loads at the slow corner). A scratch run of that ECO on
-the clean build's routed top left 0.00 um below M5, and sign-off's slack,
-clocks and electrical checks alone and the flat checks passed, but with
-2.2 ps of hold at FF and a flat `clk` skew of 97.7 ps at SS (target 100);
-sizing those buffers before the trunk routing is the next step. No
-clean build of da8b60a has run, so release 1.0's figures below still stand
-(`runs/closure_fourth.rst`, `runs/trunk_routing.rst`). The clean build of
-021d10b had a better flat `clk` skew (82.0 ps at SS, 59.8 ps at FF) and
-setup (+34.8 ps partition, +29.3 ps top at SS), and top hold +14.3 ps at SS
-and +4.7 ps at FF.
+Nothing is open. The clock trunks lie on M5 and above at both levels, with
+0.00 um below M5 beyond the pin stubs (release 1.0: 254.2 um and 137.1 um).
+They are routed alone after global routing, with M2 to M4 open only at their
+own pins, and then fixed (`flow/scripts/trunk_route.tcl`,
+`runs/trunk_routing.rst`). The ECO keeps the size of a slow clock driver fed
+by a trunk net, so that it never routes a trunk net again (one such driver in
+the partition, five at the top, at 66 to 104 ps at the slow corner at their
+loads).
 
-Figures come from the release build, which repeats the third clean build of
-ff63de0 figure for figure (`runs/closure_third.rst`). The record check
-passed at both levels in that build against `runs/signoff.csv`, which holds
-the figures of the build of b539a0b (within 2%, slack within 2% of the
-period); the top's slack figures in it were renewed since from the clean
-build of 021d10b (`signoff run --only slack --record`), whose top setup slack
-had moved beyond that tolerance. Every
-figure that rests on the SRAM macros' typical-only views is an estimate.
+The thinnest margins, each inside its target: top setup at SS +8.8 ps (an
+input path from `wt_weight[8]` through hold buffers), flat `clk` skew at SS
+93.5 ps of 100, top clock slew at TT 52.7 ps of 60 (the five kept trunk
+buffers), and hold at FF +9.9 ps (top) and +10.0 ps (partition). Sizing the
+trunk-level clock buffers before the trunk is routed would widen them; it
+has not been written.
+
+Figures come from that clean build of afc2f67. The record check passed at
+both levels against `runs/signoff.csv`; the top's slack figures in it were
+renewed afterwards from this build (`signoff run --only slack --record`).
+Every figure that rests on the SRAM macros' typical-only views is an
+estimate.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup slack, SS / TT / FF, `func` | met | +27.5 / +55.0 / +68.5 ps | +21.2 / +125.8 / +177.8 ps | `signoff run` (slack) |
-| Hold slack, SS / TT / FF | met | +28.6 / +17.5 / +9.9 ps | +26.9 / +19.2 / +5.0 ps | `signoff run` (slack) |
+| Setup slack, SS / TT / FF, `func` | met | +35.8 / +61.8 / +75.3 ps | +8.8 / +150.7 / +200.6 ps | `signoff run` (slack) |
+| Hold slack, SS / TT / FF | met | +29.4 / +17.1 / +10.0 ps | +21.9 / +15.7 / +9.9 ps | `signoff run` (slack) |
 | Setup slack, SS, `shift` | met | +5.75 ns | +0.49 ns | `signoff run` (slack) |
-| Flat setup / hold, `func` | met | | +20.7 ps SS / +5.0 ps FF | `make flat-timing` |
-| Flat `clk` skew, insertion | 100 ps, 600 ps | | 99.6 ps SS, 70.1 ps FF; 484.9 ps | `make clock-tree` |
-| Clock skew, port register skew | port skew 55.6 ps | 43.2 ps, 29.6 ps | 60.8 ps, 29.6 ps | `signoff run` (clocks) |
-| Clock slew at TT | 60 ps | 39.2 ps | 45.6 ps | `signoff run` (clocks) |
+| Flat setup / hold, `func` | met | | +13.5 ps SS / +9.9 ps FF | `make flat-timing` |
+| Flat `clk` skew, insertion | 100 ps, 600 ps | | 93.5 ps SS, 57.5 ps FF; 478.5 ps | `make clock-tree` |
+| Clock skew, port register skew | port skew 55.6 ps | 44.7 ps, 29.6 ps | 51.4 ps, 22.5 ps | `signoff run` (clocks) |
+| Clock slew at TT | 60 ps | 40.5 ps | 52.7 ps | `signoff run` (clocks) |
 | Data slew | 320 ps | met | met | `signoff run` (electrical) |
 | Static IR drop | 1% partition, 2% top, 3% together | 0.84% | 1.89% at bump sites; sum 2.73% | `signoff run` (ir), `make shares` |
 | DRC, LVS | clean | 0 (38 of 190 windows), clean | 0 (219 of 1,092 windows), clean | `signoff run` (drc, lvs) |
 | Reserved M7 tracks | none used | nothing on M7 | 0 shapes on 1,013 tracks | `make manufacturability` |
-| Clock trunks on M5 and above | all | 254 um below M5 (open) | 137 um below M5 (open) | `make manufacturability` |
+| Clock trunks on M5 and above | all | 0.00 um below M5 (2,124 um on M5 and above) | 0.00 um below M5 (2,660 um on M5 and above) | `make manufacturability` |
 | Padding on qualifying cells | every one | 7,486, none crowded | 7,501, none crowded | `make manufacturability` |
 | SLVT share | at most 35% | 15.4% | 16.4% | `make shares` |
 | Utilization | partition 52% at the start | 55.2% | 74.6% | `signoff run` (placement) |
-| Placed cells | about 21,000 / 23,700 | 20,931 | 24,136 | `signoff run` (placement) |
+| Placed cells | about 21,000 / 23,700 | 20,905 | 24,169 | `signoff run` (placement) |
 | Scan chains | stitched, every chain shifts | 4 chains, pass | 20 chains, pass | `make scansim` |
 | No unknown control output after reset | none | none (RTL and netlist) | none (RTL and netlist) | `make xreset`, `make xreset-netlist` |
 | Ingress throughput (workload) | at least 127 bits/cycle | | 128.00 | bench `workload` |
@@ -98,7 +83,7 @@ figure that rests on the SRAM macros' typical-only views is an estimate.
 | Grant to first egress beat | at most 7 cycles | | 5 | bench, worst over all runs |
 | Line and branch coverage | 90% | 100% / 99.5% | 100% / 99.8% | `signoff run` (coverage) |
 | Mutants caught | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 19/20 | `signoff run` (mutants) |
-| Power (workload) | | 31.1 mW | 150.7 mW | `signoff run` (power) |
+| Power (workload) | | 31.1 mW | 150.6 mW | `signoff run` (power) |
 | Die | 1.6 times taller than wide | 180.36 x 99.12 um | 259.2 x 414.72 um | floorplan, frozen |
 
 The surviving mutants were read against the specification and the RTL, not
