@@ -173,6 +173,17 @@ Afterwards ``signoff run signoff/bnd_top.toml --only slack --record`` on the
 same results renewed the top's slack figures in ``runs/signoff.csv``
 (setup 0.008829 ns, hold 0.009939 ns, against 0.029275 and 0.004663 ns
 from the fourth clean build); the release bars do not allow ``--record``.
+The top's release run was then made again from a checkout of ce96546, the
+release commit with that record (6 threads, 20:48 to 21:29): **SIGNOFF
+PASS** ``bnd_top``, 31 passed, record included. The partition's rows of
+``runs/signoff.csv`` did not change, so its release run above read the same
+inputs as one on ce96546 would.
+
+CI
+==
+
+``.ci/run`` passed on a fresh clone of ce96546 with an empty ``HOME`` and 8
+jobs in 1,481 s (24 min 41 s), beside the top's second release run.
 
 ``make handoff``
 ================

@@ -95,9 +95,9 @@ held for the whole flush, and at the top a free-block bit on a first-and-last
 beat, which never occurs. The top mutant that moved one grant by a cycle
 after a timeout flush is now caught by the bench.
 
-`.ci/run` passed on a fresh clone of 511005a with its own build folder and an
-empty `HOME`, in 22 min 37 s with 6 jobs. The later commits change a run
-record and this README only.
+`.ci/run` passed on a fresh clone of ce96546 (release 1.1) with its own
+build folder and an empty `HOME`, in 24 min 41 s with 8 jobs, beside a
+sign-off run. The later commit changes this README and a run record only.
 
 ## Tools
 
