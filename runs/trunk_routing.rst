@@ -74,7 +74,7 @@ manufacturability report's own rule on the written database (partition,
        Not kept
 
 Passes in sessions of their own
-==============================
+===============================
 
 All passes above ran in one OpenROAD session, and the later passes did not
 do what they were set up for. The three jogs that the first pass leaves in

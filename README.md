@@ -97,7 +97,7 @@ after a timeout flush is now caught by the bench.
 
 `.ci/run` passed on a fresh clone of ce96546 (release 1.1) with its own
 build folder and an empty `HOME`, in 24 min 41 s with 8 jobs, beside a
-sign-off run. The later commit changes this README and a run record only.
+sign-off run. The later commits change this README and run records only.
 
 ## Tools
 
