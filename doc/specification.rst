@@ -765,6 +765,17 @@ to M7 at the top), below it only in the via stacks at their own pins; they
 are routed alone before the other nets, with M2 to M4 open only near their
 pins, and then fixed. Leaf nets stay on the signal layers.
 
+A clock buffer fed by a trunk net keeps its size after routing, since a new
+master would move its input pin under the fixed trunk wires. Those that drive
+a trunk net or SRAM clock pins are therefore sized in the clock tree stage,
+once before the leaves are balanced and once after the SRAM leaves and other
+feeds are added. At the slow corner, with the trunk's M5 wire, each takes the
+next drive of ``BUFx4``, ``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``
+while the slew at its loads exceeds 45 ps. In release 1.1 that estimate came
+within a fifth of the routed slew of such nets, and the ECO repairs to 62 ps.
+Leaf buffers keep the size that the tree builder gave them, and so do the
+balanced spine and delay chain at the top.
+
 At the top the partitions' ``clk`` pins also come off the net. A spine of
 ``BUFx16f`` buffers, at most 80 um apart, runs from the clock input east to a
 node west of the partition column, level with the column's middle, and splits
@@ -921,6 +932,118 @@ encoding). The outline is frozen with it: a partition core of
 macros over the core) and a die of 259.2 x 414.72 um (107,495 um2), 1.6 times
 taller than wide, holding the column of four partitions with 4.56 um
 channels.
+
+ECO readiness
+=============
+
+Both levels carry spare cells, so that a functional fix made after the base
+layers are taped out needs new metal and via masks only. The spares come in
+groups of twelve LVT cells on two adjacent rows. LVT is the flavour of the
+design's flops and most of its logic, so a spare can take the place of a
+cell on a timed path. SLVT is left out, since a spare leaks for the life of
+the chip and its flavour can't change in a metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - Count
+     - Typical use
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1``
+     - 2
+     - a missed term in control logic; two give an AND or a two-level term
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1``
+     - 2
+     - a missed condition in an enable, a clear or a stall
+   * - ``inv_small``, ``inv_large``
+     - ``INVx1``, ``INVx3``
+     - 2
+     - an inverted polarity; the larger one for a long wire or several loads
+   * - ``buf``
+     - ``BUFx3``
+     - 1
+     - a long new wire, or delay for a hold fix
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - one more input of an AND-OR read mux (register read-back, status)
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+     - a polarity that depends on a signal, or one bit of a compare
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - a status bit or one more pipeline stage, as the design's own scan flop
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 2
+     - hold the group's inputs
+
+Every cell and net of group ``N`` is named ``spare_gN_`` and its function, for
+example ``spare_g12_ao22``; the tie nets are ``spare_gN_hi`` and
+``spare_gN_lo``. The ECO patches, the spare report and the scan checks find
+spares by that prefix.
+
+The NAND inputs are held high and every other input low, the flop's ``D``,
+``SI`` and ``SE`` included, so the flop loads 0 on every edge. Outputs stay
+open. The flop's ``CLK`` is joined to ``clk`` when the groups are inserted,
+before the clock tree is built, so the tree builder hangs it on an ungated
+leaf like any register. The groups are inserted after the chains are stitched,
+so no spare flop is on a chain; the chain reorder works from the stitched
+list, and the floorplan and scan target check counts spare flops apart and
+requires their three inputs tied low. Spare inputs are constant and spare
+outputs unobserved, so the spares' stuck-at faults can't be tested and are
+not counted in test coverage. A spare that an ECO uses becomes testable
+through the logic that it joins; a spare flop stays off the chains unless the
+ECO links it in.
+
+The spare gates, the tie cells and the tie nets are ``dont_touch``, so buffering,
+resizing and timing repair leave them alone. The spare flop can't be, because
+the tree builder stops at a ``dont_touch`` sink. It starts and ends no timed
+path (its inputs are constant and its output is unloaded), so timing repair
+finds nothing to fix on it and repair of slew and load has no load to size it
+for. The spare report checks that every spare keeps its master.
+
+Groups are placed once, right after global placement, and fixed. Their places
+come from the floorplan alone: the free row area (rows outside the macro
+halos, clear of taps and blockages) is sampled every 1 um along every fourth
+row, candidate places lie on a 2.16 um grid, and a greedy cover takes the
+place that reaches the most uncovered points within 19 um until every point is
+reached, then drops any group that others make redundant. Every logic cell
+then lies within 20 um of a complete group, centre to centre, which leaves
+0.7 um for the sample spacing and 0.3 um for legalization. The two cells with
+five signal pins (``ao22`` and ``flop``) stand between group members one free
+site away, which is their padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of cells at insertion
+   * - ``bnd_carrier``
+     - 30
+     - 360
+     - 1.8%
+   * - ``bnd_top``
+     - 54
+     - 648
+     - 2.8%
+
+The limit is 3% of a level's placed cells. At the top, groups cover the region
+west of the partition column. The channels between partitions and the 6 um
+strip east of them get none: covering them to 20 um would take about 30 more
+groups, over the limit, for cells that are almost all feed and port buffers
+(in release 1.1, 34 cells in the channels and the 160 egress port buffers in
+the strip). The spare report gives their distance to the nearest group. A fix
+at an egress port is made inside the partition, whose groups serve all four
+instances; a fix in a channel uses the nearest group west of the column and a
+new wire along the channel.
 
 Registers
 =========

@@ -158,6 +158,13 @@ EOF
 replace "$case/verilog/bnd_top_supply.v" "$case/verilog/bnd_top_supply.v.new"
 run_check "$case" checks/supply_bnd_top.log supply_instance_missing
 
+# A spare cell of the list with another master than the netlist's
+case=$(new_case spare_master_differs)
+sed '0,/,nand2_0,NAND2x1_/s/,nand2_0,NAND2x1_/,nand2_0,NAND2x2_/' "$case/spares/bnd_carrier_spares.csv" \
+  > "$case/spares/bnd_carrier_spares.csv.new"
+replace "$case/spares/bnd_carrier_spares.csv" "$case/spares/bnd_carrier_spares.csv.new"
+run_check "$case" checks/spares_bnd_carrier.log spare_master_differs
+
 if [ $missed -gt 0 ]; then
   echo "selftest: $missed broken inputs passed"
   exit 1

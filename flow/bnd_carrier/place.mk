@@ -13,5 +13,11 @@ export PLACE_DENSITY = 0.60
 
 # Scan chains are stitched by location once the cells have their global
 # positions, four chains on clk.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/post_global_place.tcl
 export SCAN_CHAIN_CLOCKS = clk 0 1 2 3
+
+# Spare-cell groups for metal-only ECOs go in right after the chains, fixed,
+# so that every logic cell ends within 20 um of a group. The groups are placed
+# for 19 um on a 1 um grid of free points (flow/scripts/spare_cells.tcl).
+export SPARE_RADIUS = 19.0
+export SPARE_CLOCK = clk

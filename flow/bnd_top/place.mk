@@ -13,5 +13,14 @@ export PLACE_DENSITY = 0.60
 
 # Scan chains are stitched by location once the cells have their global
 # positions, three chains on clk and one on hclk.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/post_global_place.tcl
 export SCAN_CHAIN_CLOCKS = clk 0 1 2 hclk 3
+
+# Spare-cell groups for metal-only ECOs go in right after the chains, fixed,
+# so that every logic cell of the region west of the partition column ends
+# within 20 um of a group. The channels between partitions and the east strip
+# hold only feed and port buffers, and get no group.
+export SPARE_RADIUS = 19.0
+export SPARE_CLOCK = clk
+export SPARE_WEST_OF = bnd_carrier
+export SPARE_HALO = 1.0

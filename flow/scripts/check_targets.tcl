@@ -540,11 +540,14 @@ foreach inst $instances {
   dict set storage_masters $name [expr {"CLK" in $pins && ("Q" in $pins || "QN" in $pins)}]
 }
 set scan_flops {}
+set spare_flops {}
 set other_storage {}
 foreach inst $instances {
   set name [[$inst getMaster] getName]
   if {![dict exists $storage_masters $name] || ![dict get $storage_masters $name]} continue
-  if {[string match $scan_flop_master $name]} {
+  if {[string match spare_g* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[string match $scan_flop_master $name]} {
     lappend scan_flops $inst
   } else {
     dict incr other_storage $name
@@ -553,6 +556,24 @@ foreach inst $instances {
 set non_scan [tcl::mathop::+ 0 {*}[dict values $other_storage]]
 check scan_flops "[llength $scan_flops] $scan_flop_master, $non_scan not scan[expr {$non_scan ? " ($other_storage)" : ""}]" \
   [expr {[llength $scan_flops] > 0 && $non_scan == 0}]
+
+# Spare flops
+# A spare flop is a scan flop off every chain, with D, SI and SE held by its
+# group's tie-low cell.
+set tied_spares 0
+foreach inst $spare_flops {
+  set tied 1
+  foreach pin {D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      set tied 0
+    }
+  }
+  incr tied_spares $tied
+}
+check spare_flops "[llength $spare_flops] spare flops, $tied_spares with D, SI and SE tied low" \
+  [expr {$tied_spares == [llength $spare_flops]}]
 
 # Scan chains
 # Each chain is followed from its scan_in port through SI and QN, across any

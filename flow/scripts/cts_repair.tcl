@@ -147,6 +147,129 @@ proc feed_partitions {name x y input_net pins spine_x} {
   }
 }
 
+# Trunk-fed drivers
+# A clock buffer whose input net is a trunk net keeps its size in the ECO,
+# since a new master would move its input pin under the fixed trunk wires. In
+# release 1.1 six such buffers ended 66 to 104 ps at the slow corner after
+# routing, over the ECO's 62 ps. Five drove trunk nets and one an SRAM's clock
+# pins, and the placement estimate with the M5 wire after this stage read
+# them at 66 to 89 ps, within a fifth of the routed figure. So each buffer that
+# drives a trunk net or macro clock pins is sized here, before the balancing
+# below and again after the tree edits: while the slew at its loads exceeds
+# 45 ps at the slow corner with the M5 wire, it takes the next drive of the
+# ladder, up to BUFx24. Leaf buffers keep the tree builder's size, which left
+# none of them slow, and the balanced spine and delay chain at the top keep
+# theirs. Each round measures again, since a larger buffer loads the net
+# above it.
+proc is_trunk_net {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] && [is_buffer_or_inverter [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc load_slew {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# A net whose loads are only tree buffers, inverters and macro clock pins
+proc drives_no_register {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![is_buffer_or_inverter $inst]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc size_trunk_drivers {label} {
+  set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set target 45.0
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
+  set resized [dict create]
+  set settled [dict create]
+  set last [dict create]
+  set checked 0
+  set worst 0
+  set worst_name none
+  for {set round 1} {$round <= 5} {incr round} {
+    estimate_parasitics -placement
+    sta::find_delays
+    set changed 0
+    set tried [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || ![is_buffer_or_inverter $inst]} continue
+      if {![is_trunk_net [[input_pin $inst] getNet]]} continue
+      if {[regexp {^(clkbuf_spine|clock_top_delay)} [$inst getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![drives_no_register [$output getNet]]} continue
+      set name [$inst getName]
+      set position [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$position < 0 || [dict exists $settled $name]} continue
+      set slew [load_slew $inst]
+      if {$round == 1} {
+        incr checked
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_name $name
+        }
+      }
+
+      # A step that gained under 5% goes back: the wire, not the driver,
+      # sets that net's slew, and the larger input only loads the net above.
+      if {[dict exists $last $name]} {
+        lassign [dict get $last $name] previous_master previous_slew
+        if {$slew > 0.95 * $previous_slew} {
+          $inst swapMaster [[ord::get_db] findMaster $previous_master]
+          dict set settled $name 1
+          incr changed
+          continue
+        }
+      }
+      if {$slew <= $target || $position == [llength $ladder] - 1} continue
+      if {![dict exists $resized $name]} {
+        dict set resized $name [list [[$inst getMaster] getName] $slew]
+      }
+      dict set tried $name [list [[$inst getMaster] getName] $slew]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + 1}]]]
+      incr changed
+    }
+    set last $tried
+    if {!$changed} break
+  }
+  estimate_parasitics -placement
+  sta::find_delays
+  set count 0
+  dict for {name before} $resized {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] getName] eq [lindex $before 0]} continue
+    puts [format "Clock: trunk-fed %s %s %.1f ps, now %s %.1f ps (%s)" $name {*}$before \
+      [[$inst getMaster] getName] [load_slew $inst] $label]
+    incr count
+  }
+  puts [format "Clock: %d trunk-fed drivers of trunk nets and macros, worst %.1f ps at %s, %d resized (%s)" \
+    $checked $worst $worst_name $count $label]
+}
+
+size_trunk_drivers "after the tree builder"
+
 if {[llength $::partition_clock_pins] > 0} {
   set insertion_file [open $::env(PARTITION_INSERTION_FILE)]
   if {![regexp {mean ([0-9.]+)} [read $insertion_file] -> partition_insertion]} {
@@ -695,6 +818,9 @@ dict for {inst_name pin_names} $macro_pins {
     [ord::dbu_to_microns $nearest_distance]]
   incr index
 }
+
+# Trunk-fed drivers added above: SRAM leaves, gate feeds and repeaters
+size_trunk_drivers "after the tree edits"
 
 # Scan links within clock leaves
 source $::env(PROJECT_FLOW)/scripts/scan_reorder.tcl

@@ -117,6 +117,18 @@ switch $fault {
     $flop setLocation 540 540
     $flop setPlacementStatus PLACED
   }
+  spare_flop_enabled {
+    # A spare flop's SE moves from its tie cell to scan_en
+    set enable [[$block findBTerm scan_en] getNet]
+    foreach inst [$block getInsts] {
+      if {[string match spare_g*_flop [$inst getName]]} {
+        set pin [$inst findITerm SE]
+        $pin disconnect
+        $pin connect $enable
+        break
+      }
+    }
+  }
   empty_design {
     foreach inst [$block getInsts] {
       odb::dbInst_destroy $inst

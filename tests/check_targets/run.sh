@@ -75,7 +75,7 @@ fi
 # Database faults
 for case in pin_on_west_edge:pins_east bank_rotated:orientation banks_swapped:macro_row \
     core_shrunk:utilization cell_in_halo:cells_in_halo padding_crowded:padding_sites \
-    non_scan_flop:scan_flops chain_missing:scan_chains chain_cut:scan_chains empty_design:placed; do
+    non_scan_flop:scan_flops spare_flop_enabled:spare_flops chain_missing:scan_chains chain_cut:scan_chains empty_design:placed; do
   fault=${case%%:*}
   item=${case##*:}
   if break_copy "$fault"; then
