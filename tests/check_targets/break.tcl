@@ -20,7 +20,7 @@ proc stitch {chains} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -123,6 +123,7 @@ switch $fault {
     foreach inst [$block getInsts] {
       if {[string match spare_g*_flop [$inst getName]]} {
         set pin [$inst findITerm SE]
+        [$pin getNet] setDoNotTouch 0
         $pin disconnect
         $pin connect $enable
         break
@@ -130,7 +131,11 @@ switch $fault {
     }
   }
   empty_design {
+    foreach net [$block getNets] {
+      $net setDoNotTouch 0
+    }
     foreach inst [$block getInsts] {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
   }
