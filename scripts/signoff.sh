@@ -44,6 +44,7 @@ step reset_x make xreset xreset-netlist
 step flat_timing make flat-timing
 step clock_tree make clock-tree
 step manufacturability make manufacturability
+step spares make spares
 step shares make shares
 
 failures=$(grep -c ' FAIL ' "$summary.new")

@@ -16,3 +16,11 @@ set padding_sites 1
 set padding_masters_file flow/generated/padding_masters.txt
 
 set slvt_max_pct 35.0
+
+# Spare-cell groups cover the whole partition
+set spare_prefix spare_g
+set spare_clock clk
+set spare_reach_um 20.0
+set spare_share_max_pct 3.0
+set spare_exempt_east_of ""
+set spare_exempt_halo_um 0.0

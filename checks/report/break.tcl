@@ -14,11 +14,20 @@ proc microns {value} {
 
 proc first_signal_net {} {
   foreach net [[ord::get_db_block] getNets] {
+    if {[info exists ::env(SPARE_PREFIX)] && [string first $::env(SPARE_PREFIX) [$net getName]] == 0} continue
     if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] >= 2} {
       return $net
     }
   }
   error "no signal net"
+}
+
+proc spare_cell {group function} {
+  set inst [[ord::get_db_block] findInst $::env(SPARE_PREFIX)${group}_$function]
+  if {$inst eq "NULL"} {
+    error "no spare $::env(SPARE_PREFIX)${group}_$function"
+  }
+  return $inst
 }
 
 # A straight wire on one layer, added to the net's own wire
@@ -161,8 +170,8 @@ switch $fault {
     puts "$fault: selftest_filler placed right of [$padded getName]"
   }
   slvt_over {
-    # Every buffer and inverter takes its SLVT master, and so does every
-    # other cell after them until 40% of the cells are SLVT
+    # Cells take their SLVT masters until 40% of the cells are SLVT. Spare
+    # gates are dont_touch, so they keep theirs.
     set cells {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -178,6 +187,7 @@ switch $fault {
     }
     foreach inst $cells {
       if {$slvt >= $wanted} break
+      if {[$inst isDoNotTouch]} continue
       set name [[$inst getMaster] getName]
       if {![regsub {_(L|R)$} $name _SL slvt_name]} continue
       set slvt_master [[ord::get_db] findMaster $slvt_name]
@@ -186,6 +196,81 @@ switch $fault {
       incr slvt
     }
     puts "$fault: $slvt of [llength $cells] cells are SLVT"
+  }
+  spare_input_open {
+    # One input of a spare NOR2 comes off its tie net
+    set inst [spare_cell 0 nor2_0]
+    set net [[$inst findITerm A] getNet]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    puts "$fault: [$inst getName]/A disconnected"
+  }
+  spare_output_joined {
+    # A spare inverter's output joins a logic net
+    set inst [spare_cell 0 inv_small]
+    set net [first_signal_net]
+    $inst setDoNotTouch 0
+    [$inst findITerm Y] connect $net
+    $inst setDoNotTouch 1
+    puts "$fault: [$inst getName]/Y joins [$net getName]"
+  }
+  spare_group_removed {
+    # The group nearest the core's middle goes, with its tie nets
+    set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set best ""
+    foreach inst [$block getInsts] {
+      if {![string match $::env(SPARE_PREFIX)*_tielo [$inst getName]]} continue
+      set group [string range [$inst getName] 0 end-6]
+      lassign [$inst getLocation] x y
+      set distance [expr {hypot($x - $middle_x, $y - $middle_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    set ties [lmap tie {lo hi} {$block findNet ${best}_$tie}]
+    foreach net $ties {
+      $net setDoNotTouch 0
+    }
+    foreach inst [$block getInsts] {
+      if {[string match ${best}_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach net $ties {
+      odb::dbNet_destroy $net
+    }
+    puts "$fault: $best removed"
+  }
+  spare_flop_on_port {
+    # A spare flop's clock goes back to the port net, as before the tree
+    set inst [spare_cell 0 flop]
+    set clock [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+    [$inst findITerm CLK] connect $clock
+    puts "$fault: [$inst getName]/CLK on [$clock getName]"
+  }
+  spare_loose {
+    # A spare gate loses dont_touch and its locked placement
+    set inst [spare_cell 0 xor2]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    puts "$fault: [$inst getName] placed and touchable"
+  }
+  spare_crowded {
+    # A new inverter abuts the left edge of a spare AO22
+    set spare [spare_cell 0 ao22]
+    set master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
+    set box [$spare getBBox]
+    set neighbour [odb::dbInst_create $block $master selftest_neighbour]
+    $neighbour setOrient [$spare getOrient]
+    $neighbour setLocation [expr {[$box xMin] - [$master getWidth]}] [$box yMin]
+    $neighbour setPlacementStatus PLACED
+    puts "$fault: selftest_neighbour abuts [$spare getName]"
   }
   default {
     error "unknown fault $fault"

@@ -111,3 +111,77 @@ proc um {value} {
   global dbu
   return [expr {double($value) / $dbu}]
 }
+
+# Cell pins
+proc signal_terms {master direction} {
+  set terms {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq $direction} {
+      lappend terms $mterm
+    }
+  }
+  return $terms
+}
+
+proc signal_pin_count {master} {
+  return [expr {[llength [signal_terms $master INPUT]] + [llength [signal_terms $master OUTPUT]] \
+    + [llength [signal_terms $master INOUT]]}]
+}
+
+proc is_repeater {master} {
+  return [expr {![$master isBlock] && [$master getType] eq "CORE" \
+    && [llength [signal_terms $master INPUT]] == 1 && [llength [signal_terms $master OUTPUT]] == 1}]
+}
+
+# Padding
+# Gives every placed instance of a master in padded_masters the number of its
+# sides, summed over the rows it occupies, on which another cell lies within
+# the given number of sites. Fill and decap cells (CORE SPACER) go in after
+# the last legalization and carry no signal pin, so they may use those sites.
+proc padding_sides {padded_masters sites} {
+  global block
+  set rows [$block getRows]
+  if {![llength $rows]} {
+    give_up padding "the database has no rows"
+  }
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set row_ys [lsort -integer -unique [lmap row $rows {lindex [$row getOrigin] 1}]]
+
+  set by_row {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set padded [dict exists $padded_masters [[$inst getMaster] getName]]
+    set index [lsearch -bisect -integer $row_ys [$box yMin]]
+    if {$index < 0 || [lindex $row_ys $index] < [$box yMin]} {
+      incr index
+    }
+    for {} {$index < [llength $row_ys] && [lindex $row_ys $index] < [$box yMax]} {incr index} {
+      dict lappend by_row [lindex $row_ys $index] [list [$box xMin] [$box xMax] $padded [$inst getName]]
+    }
+  }
+
+  set gap_needed [expr {$sites * $site_width}]
+  set result {}
+  dict for {y row_cells} $by_row {
+    set row_cells [lsort -integer -index 0 $row_cells]
+    set count [llength $row_cells]
+    set left_edge ""
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $row_cells $index] x_min x_max is_padded name
+      set previous_edge $left_edge
+      set left_edge [expr {$left_edge eq "" ? $x_max : max($left_edge, $x_max)}]
+      if {!$is_padded} continue
+      set sides 0
+      if {$previous_edge ne "" && $x_min - $previous_edge < $gap_needed} {
+        incr sides
+      }
+      if {$index < $count - 1 && [lindex $row_cells [expr {$index + 1}] 0] - $x_max < $gap_needed} {
+        incr sides
+      }
+      dict incr result $name $sides
+    }
+  }
+  return $result
+}

@@ -191,22 +191,6 @@ check reserved_tracks "$scope, shapes on them: $hit_count (wires [dict get $hits
 # with a buffer or inverter among its sinks is a trunk net, every other one is
 # a leaf net. A dummy load, whose output drives nothing, is not a buffer of the
 # tree.
-proc signal_terms {master direction} {
-  set terms {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    if {[$mterm getIoType] eq $direction} {
-      lappend terms $mterm
-    }
-  }
-  return $terms
-}
-
-proc is_repeater {master} {
-  return [expr {![$master isBlock] && [$master getType] eq "CORE" \
-    && [llength [signal_terms $master INPUT]] == 1 && [llength [signal_terms $master OUTPUT]] == 1}]
-}
-
 proc is_clock_gate {master} {
   return [expr {[string match ICG* [$master getName]] && [$master findMTerm GCLK] ne "NULL"}]
 }
@@ -355,65 +339,17 @@ foreach inst [$block getInsts] {
 }
 foreach master [dict keys $used_masters] {
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  set pins [expr {[llength [signal_terms $master INPUT]] + [llength [signal_terms $master OUTPUT]] \
-    + [llength [signal_terms $master INOUT]]}]
-  if {$pins >= 5 && ![dict exists $listed [$master getName]]} {
+  if {[signal_pin_count $master] >= 5 && ![dict exists $listed [$master getName]]} {
     lappend unlisted [$master getName]
   }
 }
 check padding_list "[dict size $listed] masters listed, [llength $unlisted] used masters with five or more signal pins missing[expr {[llength $unlisted] ? ": [first_few $unlisted]" : ""}]" \
   [expr {[dict size $listed] > 0 && [llength $unlisted] == 0}]
 
-set rows [$block getRows]
-if {![llength $rows]} {
-  give_up padding "the database has no rows"
-}
-set site_width [[[lindex $rows 0] getSite] getWidth]
-set row_ys [lsort -integer -unique [lmap row $rows {lindex [$row getOrigin] 1}]]
-
-# Fill and decap cells (CORE SPACER) go in after the last legalization and
-# carry no signal pin, so they may use the padding sites.
-set by_row {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  set padded [dict exists $listed [[$inst getMaster] getName]]
-  set index [lsearch -bisect -integer $row_ys [$box yMin]]
-  if {$index < 0 || [lindex $row_ys $index] < [$box yMin]} {
-    incr index
-  }
-  for {} {$index < [llength $row_ys] && [lindex $row_ys $index] < [$box yMax]} {incr index} {
-    dict lappend by_row [lindex $row_ys $index] [list [$box xMin] [$box xMax] $padded [$inst getName]]
-  }
-}
-set gap_needed [expr {$padding_sites * $site_width}]
-set padded_instances {}
-set crowded {}
-set crowded_sides 0
-dict for {y row_cells} $by_row {
-  set row_cells [lsort -integer -index 0 $row_cells]
-  set count [llength $row_cells]
-  set left_edge ""
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [lindex $row_cells $index] x_min x_max is_padded name
-    set previous_edge $left_edge
-    set left_edge [expr {$left_edge eq "" ? $x_max : max($left_edge, $x_max)}]
-    if {!$is_padded} continue
-    dict set padded_instances $name 1
-    set sides 0
-    if {$previous_edge ne "" && $x_min - $previous_edge < $gap_needed} {
-      incr sides
-    }
-    if {$index < $count - 1 && [lindex $row_cells [expr {$index + 1}] 0] - $x_max < $gap_needed} {
-      incr sides
-    }
-    if {$sides} {
-      incr crowded_sides $sides
-      dict set crowded $name 1
-    }
-  }
-}
-check padding "[dict size $padded_instances] padded instances, [dict size $crowded] with a cell within $padding_sites site ($crowded_sides sides)[expr {[dict size $crowded] ? ": [first_few [dict keys $crowded]]" : ""}]" \
-  [expr {[dict size $padded_instances] > 0 && [dict size $crowded] == 0}]
+set padding_sides [padding_sides $listed $padding_sites]
+set crowded [dict filter $padding_sides script {name sides} {expr {$sides > 0}}]
+set crowded_sides [tcl::mathop::+ 0 {*}[dict values $crowded]]
+check padding "[dict size $padding_sides] padded instances, [dict size $crowded] with a cell within $padding_sites site ($crowded_sides sides)[expr {[dict size $crowded] ? ": [first_few [dict keys $crowded]]" : ""}]" \
+  [expr {[dict size $padding_sides] > 0 && [dict size $crowded] == 0}]
 
 finish

@@ -53,7 +53,7 @@ expect() {
 
 break_copy() {
   local fault=$1 base=$2
-  if FAULT=$fault SOURCE_DB=$base BROKEN_DB=$work/$fault.odb CLOCK_PORT=clk \
+  if FAULT=$fault SOURCE_DB=$base BROKEN_DB=$work/$fault.odb CLOCK_PORT=clk SPARE_PREFIX=spare_g \
       PADDING_MASTERS_FILE=$padding_list \
       "$openroad" -exit -no_init -threads "$threads" checks/report/break.tcl \
       > "$work/$fault.break.log" 2>&1 && [ -s "$work/$fault.odb" ]; then
@@ -79,6 +79,17 @@ run_level top_clean manufacturability "$work/top.odb" checks/report/bnd_top.tcl
 status=$?
 for item in reserved_tracks padding; do
   expect top_clean $item PASS $status
+done
+
+# Spare report on the clean copies
+spare_items="groups spare_share group_reach padding tie_inputs open_outputs tie_nets flop_clock flop_scan
+  dont_touch placement"
+for level in carrier top; do
+  run_level ${level}_spares spares "$work/$level.odb" checks/report/bnd_$level.tcl
+  status=$?
+  for item in $spare_items; do
+    expect ${level}_spares $item PASS $status
+  done
 done
 
 # Offending trunk length, in um, from a log's clock_trunk line
@@ -114,6 +125,19 @@ if break_copy slvt_over "$work/carrier.odb"; then
   expect slvt_over slvt FAIL $?
 fi
 
+# Spare-cell faults
+for case in spare_input_open:tie_inputs spare_output_joined:open_outputs spare_group_removed:group_reach \
+    spare_flop_on_port:flop_clock spare_loose:placement,dont_touch spare_crowded:padding; do
+  IFS=: read -r fault items <<< "$case"
+  if break_copy "$fault" "$work/carrier.odb"; then
+    run_level "$fault" spares "$work/$fault.odb" checks/report/bnd_carrier.tcl
+    status=$?
+    for item in ${items//,/ }; do
+      expect "$fault" "$item" FAIL $status
+    done
+  fi
+done
+
 # Rule and input faults
 grep -v '^SDFH' $padding_list > "$work/short_list.txt"
 cat > "$work/short_list.tcl" <<TCL
@@ -123,10 +147,19 @@ TCL
 run_level short_list manufacturability "$work/carrier.odb" "$work/short_list.tcl"
 expect short_list padding_list FAIL $?
 
+cat > "$work/no_reach.tcl" <<TCL
+source $PWD/checks/report/bnd_carrier.tcl
+unset spare_reach_um
+TCL
+run_level no_reach spares "$work/carrier.odb" "$work/no_reach.tcl"
+expect no_reach rules FAIL $?
+
 run_level missing_database manufacturability "$work/absent.odb" checks/report/bnd_carrier.tcl
 expect missing_database input FAIL $?
 run_level missing_database_shares shares "$work/absent.odb" checks/report/bnd_top.tcl
 expect missing_database_shares input FAIL $?
+run_level missing_database_spares spares "$work/absent.odb" checks/report/bnd_carrier.tcl
+expect missing_database_spares input FAIL $?
 
 # Sign-off reports
 write_report() {

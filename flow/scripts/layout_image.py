@@ -12,6 +12,7 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=1800)
 parser.add_argument("--routing", action="store_true", help="draw signal and clock wires too")
 parser.add_argument("--clock-wires", action="store_true", help="draw the clock wires only")
+parser.add_argument("--highlight", metavar="PREFIX", help="mark the instances whose names begin with PREFIX")
 args = parser.parse_args()
 
 # Cell outlines, the upper straps and the port pins show the floorplan. Cell
@@ -28,6 +29,7 @@ config.produce_obstructions = False
 config.produce_special_routing = True
 config.produce_routing = args.routing or args.clock_wires
 config.net_property_name = "net"
+config.instance_property_name = "instance"
 # The kit's LEFs name a FOREIGN layout for every cell; without GDS that leaves
 # empty cells, so the LEF outline is drawn instead.
 config.macro_resolution_mode = 1
@@ -55,12 +57,25 @@ if args.clock_wires:
     for instance in doomed:
         top.erase(instance)
 
+# Marked instances
+# Each mark is the instance grown by 2 um, so that a group of small cells
+# still shows as a patch at full-die scale.
+if args.highlight:
+    marks = db.Region()
+    for instance in top.each_inst():
+        if str(instance.property("instance") or "").startswith(args.highlight):
+            marks.insert(instance.bbox())
+    if marks.is_empty():
+        raise SystemExit(f"layout_image.py: no instance begins with {args.highlight}")
+    marks = marks.sized(int(2.0 / layout.dbu)).merged()
+    top.shapes(layout.layer(db.LayerInfo("MARK"))).insert(marks)
+
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.active_cellview().cell = top
 view.clear_layers()
 
-colours = {"OUTLINE": 0x3060c0, "M5": 0xd0a000, "M6": 0xd04040, "M4.PIN": 0x108010}
+colours = {"OUTLINE": 0x3060c0, "M5": 0xd0a000, "M6": 0xd04040, "M4.PIN": 0x108010, "MARK": 0xff00c0}
 if args.routing or args.clock_wires:
     colours.update({"M2": 0x80c0ff, "M3": 0x60d060, "M4": 0xb080e0, "M7": 0x40a0a0})
 for layer in layout.layer_indexes():
@@ -72,7 +87,7 @@ for layer in layout.layer_indexes():
     properties.source_cellview = 0
     properties.fill_color = colours[name]
     properties.frame_color = colours[name]
-    properties.dither_pattern = 0 if name.endswith("PIN") else 1
+    properties.dither_pattern = 0 if name.endswith("PIN") or name == "MARK" else 1
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
 
