@@ -7,18 +7,18 @@ bnd_carrier,bench_grant_to_egress_cycles,5
 bnd_carrier,bench_ingress_bits_per_cycle,128
 bnd_carrier,bench_key_to_write_cycles,7
 bnd_carrier,bench_rebuild_walk_cycles,128
-bnd_carrier,cell_area_um2,3227.5
+bnd_carrier,cell_area_um2,3256.73
 bnd_carrier,core_area_um2,16683.3
 bnd_carrier,die_area_um2,17877.3
 bnd_carrier,excepted_endpoints,0
 bnd_carrier,exceptions,2
-bnd_carrier,hold_slack_ns,0.010083
+bnd_carrier,hold_slack_ns,0.010047
 bnd_carrier,period_ns,1.111
-bnd_carrier,power_mw,31.1147
-bnd_carrier,setup_slack_ns,0.023366
+bnd_carrier,power_mw,31.1579
+bnd_carrier,setup_slack_ns,0.031317
 bnd_carrier,synth_cells,19987
 bnd_carrier,timed_endpoints,19548
-bnd_carrier,wire_length_um,164960
+bnd_carrier,wire_length_um,162879
 bnd_top,bench_cycles,7544
 bnd_top,bench_egress_loop24_limit16_bits_per_cycle,19.2
 bnd_top,bench_egress_loop24_limit32_bits_per_cycle,32
