@@ -41,6 +41,7 @@ include Makefile.flat
 include Makefile.scansim
 include Makefile.report
 include Makefile.handoff
+include Makefile.eco
 
 .DEFAULT_GOAL := all
 
