@@ -466,6 +466,41 @@ so pattern generation must take them from the build folder
 (``build/flow/bnd_top/scan_chains.txt`` and
 ``build/flow/bnd_carrier/scan_chains.txt``).
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells for functional fixes after the base
+layers are taped out: 30 groups in the partition (so in each of its four
+instances) and 54 in the top's logic region west of the partition column. A
+group holds two ``NAND2x1``, two ``NOR2x1``, an ``INVx1`` and an ``INVx3``, a
+``BUFx3``, an ``AO22x1``, an ``XOR2x2``, one scan flop ``SDFHx1`` and a
+tie-high and a tie-low cell, all LVT, on two adjacent rows. Every logic cell
+of the partition, and every one of the top west of the column, lies within
+20 um of a complete group. The channels between the partitions and the strip
+east of them hold only feed and port buffers and no group; a fix at an egress
+port is made inside the partition.
+
+Each spare is named ``spare_gN_`` and its function (``nand2_0``,
+``inv_large``, ``flop`` and so on). Inputs are tied through the group's tie
+cells, outputs are open, and the flop is clocked from an ungated leaf of the
+``clk`` tree but is on no scan chain. The spares' stuck-at faults can't be
+tested until an ECO connects them, so pattern generation must leave them out
+of coverage. ``make handoff`` writes the list of every spare with its master,
+location and orientation to ``spares/bnd_top_spares.csv`` and
+``spares/bnd_carrier_spares.csv``.
+
+A fix is made as a metal-only ECO on the signed-off final database of the
+level. The patch in ``eco/`` names the spares and the connections to make and
+break, ``make carrier-metal-eco`` (or ``top-metal-eco``) routes only the nets
+that it changes and checks that every other wire and all base layers are
+unchanged, and the result is signed off by ``signoff/bnd_carrier_eco.toml``
+(or ``bnd_top_eco.toml``) against the frozen database. A fix in the partition
+changes all four instances, so the top then takes the partition's new GDS
+and views; only the partition's metal and via masks change. A trial on the
+partition that moved one gate's loads onto a spare of the same kind
+rerouted four nets, moved no other wire and gave SIGNOFF PASS (run record
+*Release 1.2 build*).
+
 SRAM macros
 ===========
 
@@ -528,6 +563,8 @@ release runs of sign-off; every read-back passed each time.
        after reading the project's constraints on the routed database
    * - ``reports``
      - the manufacturability reports of both levels
+   * - ``spares``
+     - the spare cells of each level, one line a cell
    * - ``timing``
      - the timing model against flat timing, as a table and as CSV
    * - ``doc``

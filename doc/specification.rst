@@ -1045,6 +1045,40 @@ at an egress port is made inside the partition, whose groups serve all four
 instances; a fix in a channel uses the nearest group west of the column and a
 new wire along the channel.
 
+Metal-only ECO
+--------------
+
+A metal-only ECO starts from a level's final database, which it reads and
+never writes, so ``make`` still rebuilds the frozen design from its own RTL
+and scripts. The patch ``eco/bnd_carrier.eco`` (or ``eco/bnd_top.eco``) lists
+the spares that the change takes (``use``) and the pins that it moves onto a
+net or leaves open (``connect``, ``disconnect``), in that order. ``make
+carrier-metal-eco`` applies it, lifts ``dont_touch`` from the spares it uses,
+and removes the wires of every net that gained or lost a pin. Only those nets
+are then routed, in a scratch session read from the DEF, because on the
+routed database the router also moves neighbouring wires and the clock
+trunks. In that session every other net is held, and its wires are compared
+with the start afterwards; the new wires are copied back into the database.
+No cell is added, moved or resized, and the fill stays. The stage stops on a
+routing or antenna violation, and a last check compares every net's pins and
+wires with the start DEF and fails if a net that the patch did not name has
+changed.
+
+The result is a flow variant of its own (``build/flow/bnd_carrier_metal_eco``
+and ``build/flow/bnd_top_metal_eco``) with database, GDS, netlist, parasitics
+and SDC. It is signed off by ``signoff/bnd_carrier_eco.toml`` or
+``signoff/bnd_top_eco.toml``, which include the same locked limits and freeze
+the base layers, placement, logic, pins and outline against the unpatched
+final database. A functional change comes as a pair: the RTL and bench diff
+in ``eco/rtl.patch``, which make applies to a copy of ``rtl/`` and ``tb/`` and
+synthesizes with the partition's settings for the configuration's design and
+``files.synth``, and the spare connections that realize it. Logic then leaves
+the frozen list. The changed registers' fan-in cones are copied from that
+netlist into the patch by hand, since register names match and gate and net
+names do not. The first sign-off run of a patched level records its figures
+with ``--record``. The routing session sweeps the whole block once, about 20
+minutes for the partition at four threads.
+
 Registers
 =========
 
