@@ -469,8 +469,9 @@ so pattern generation must take them from the build folder
 Spare cells
 ===========
 
-Both levels carry groups of spare cells for functional fixes after the base
-layers are taped out: 30 groups in the partition (so in each of its four
+From release 1.2 on (not yet released, see *Open items*), both levels carry
+groups of spare cells for functional fixes after the base layers are taped
+out: 30 groups in the partition (so in each of its four
 instances) and 54 in the top's logic region west of the partition column. A
 group holds two ``NAND2x1``, two ``NOR2x1``, an ``INVx1`` and an ``INVx3``, a
 ``BUFx3``, an ``AO22x1``, an ``XOR2x2``, one scan flop ``SDFHx1`` and a
@@ -644,6 +645,12 @@ Its thinnest margins, each within its target, are the top's setup slack at
 SS (+8.8 ps, on the input ``wt_weight[8]``), the flat ``clk`` skew at SS (93.5
 of 100 ps), the top's clock slew at TT (52.7 of 60 ps) and hold at FF (+9.9
 ps at the top, +10.0 ps in the partition).
+
+The build after release 1.1, with spare cells and sized trunk-fed clock
+buffers (run record *Release 1.2 build*), is not yet released: its partition
+is signed off, and its top misses hold by 2.6 ps at SS on one scan input path
+after the ECO's second round. Until that is fixed, chip integration takes
+release 1.1, which has no spare cells.
 
 The hand-off views under ``build/handoff`` are made by ``make handoff`` from
 whichever build is present; the figures in the sections above that name the

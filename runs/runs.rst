@@ -312,3 +312,33 @@ taps and macros over the core.
      - 0 (global route)
      - 0 (219 of 1,092 windows)
      - 74.6%
+   * - :doc:`release_1_2`
+     - cebbf86
+     - ``bnd_carrier``
+     - ``make signoff`` from a clean checkout with 30 spare groups and sized trunk-fed clock buffers, whole sign-off: SIGNOFF PASS, and SIGNOFF PASS with ``--release`` after the record was renewed; no slow trunk-fed driver left
+     - +31.3
+     - 0
+     - +29.3 / +10.0
+     - 0 (global route)
+     - 0 (drc pass)
+     - 55.4%
+   * - :doc:`release_1_2`
+     - 88d1e22 ECO (scratch, on the routed partition of the clean build of cebbf86)
+     - ``bnd_carrier_eco``
+     - metal-only ECO trial, one gate's loads moved onto a spare NAND2: 4 nets rerouted, no other wire moved; SIGNOFF PASS, frozen base layers, placement, logic, pins and outline
+     - +31.3
+     - 0
+     - +29.3 / +10.0
+     - not run
+     - 0 (drc pass)
+     - 55.4%
+   * - :doc:`release_1_2`
+     - cebbf86
+     - ``bnd_top``
+     - ``make signoff`` from a clean checkout with 54 spare groups and sized trunk-fed clock buffers, whole sign-off: SIGNOFF FAIL on slack alone (hold, one scan input endpoint, after the ECO's second round); one slow trunk-fed driver kept (five in release 1.1)
+     - +21.4
+     - 0
+     - -2.6 / 2.8
+     - 0 (global route)
+     - 0 (drc pass)
+     - 74.7%

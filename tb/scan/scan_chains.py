@@ -64,6 +64,9 @@ def parse_report(path, clocks):
     return chains
 
 
+SPARE_PREFIX = "spare_g"
+
+
 # Netlist: the one module's scan input width and its scan flops
 def parse_netlist(path, module):
     text = read_text(path, "netlist")
@@ -74,7 +77,9 @@ def parse_netlist(path, module):
     if not width:
         raise ScanError(f"{path}: no scan_in bus")
     cells = re.findall(r"^ (\S+) (\\\S+|\S+) +\(", text, re.MULTILINE)
-    scan_flops = {name.lstrip("\\") for cell, name in cells if SCAN_FLOP.match(cell)}
+    # Spare flops have D, SI and SE tied low and are on no chain
+    scan_flops = {name.lstrip("\\") for cell, name in cells
+                  if SCAN_FLOP.match(cell) and not name.lstrip("\\").startswith(SPARE_PREFIX)}
     return int(width.group(1)) + 1, scan_flops
 
 

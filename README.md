@@ -19,40 +19,51 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
-The design is **signed off**. Release 1.1 is the commit that empties
-`signoff/pending` after afc2f67; the commits after afc2f67 change the pending
-list, the run records, `runs/signoff.csv` and the documents only. One fresh
-clone of afc2f67 ran `make signoff` and `make handoff` with 8 threads
-(`runs/release_1_1.rst`):
+Release 1.1 (ce96546) is **signed off**: one fresh clone of afc2f67 gave
+SIGNOFF PASS at both levels in `make signoff`, and again under the release
+bars (`runs/release_1_1.rst`). Its figures fill the table below.
 
-- `make signoff`: total PASS in 10,073 s (2 h 48 min). SIGNOFF PASS for the
-  partition `bnd_carrier` (29 checks pass) and for the top `bnd_top` (31
-  checks pass), and every own check passes: the scan shift simulation, the
-  reset check on both netlists, flat timing, the flat clock tree, the
-  manufacturability report and the shares.
-- `signoff run --release` at both levels on that build's results, with the
-  empty pending list: SIGNOFF PASS for both.
-- `make handoff`: 509 s, every view built and read back.
+Release 1.2 adds spare-cell groups at both levels for metal-only ECOs, a
+spare-cell report, a metal-only ECO stage and trunk-fed clock buffers sized
+in the clock tree stage. It is **not yet signed off**. One fresh clone of cebbf86 ran `make signoff`
+with 8 threads (`runs/release_1_2.rst`):
 
-Nothing is open. The clock trunks lie on M5 and above at both levels, with
-0.00 um below M5 beyond the pin stubs (release 1.0: 254.2 um and 137.1 um).
-They are routed alone after global routing, with M2 to M4 open only at their
-own pins, and then fixed (`flow/scripts/trunk_route.tcl`,
-`runs/trunk_routing.rst`). The ECO keeps the size of a slow clock driver fed
-by a trunk net, so that it never routes a trunk net again (one such driver in
-the partition, five at the top, at 66 to 104 ps at the slow corner at their
-loads).
+- Partition: SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release
+  bars after its record in `runs/signoff.csv` was renewed from this build.
+  The ECO found no slow trunk-fed clock driver (one in release 1.1).
+- Top: SIGNOFF FAIL on one check, `slack`: hold misses by 2.6 ps at SS
+  and 0.4 ps at TT on one endpoint (`scan_in[2]` to the first flop of chain
+  2); the other checks pass. The ECO's second round upsized drivers of slow
+  nets and left hold negative by its own estimate without stopping. The
+  `record` check fails too: the spares raise the top's cell area 2.0% over
+  the recorded figure (limit 2%). Own checks: flat timing fails hold at SS
+  (-15.3 ps), the scan shift simulation failed on the spare flops until it
+  skipped them (fixed after the build, then PASS at both levels), and the
+  reset check, flat clock tree (`clk` skew 87.3 ps at SS), manufacturability
+  report and shares pass. `make signoff` total: FAIL (3), 18,775 s. The
+  three misses stand in `signoff/pending`. The ECO kept one slow trunk-fed clock
+  driver (a repeater on a long wire, 127.2 ps), against five in release 1.1.
+- Spares (`make spares` on the final databases): 30 groups (360 cells, 1.70%
+  of the partition's cells) and 54 groups (648 cells, 2.60% of the top's),
+  every logic cell within 19.19 um (partition) and 19.48 um (top, west of the
+  partition column) of a complete group. The 183 top cells in the channels
+  and the east strip, which get no group, lie up to 198.8 um from one.
+- Metal-only ECO (`make carrier-metal-eco`): a trial that moved one gate's
+  loads onto a spare on this build's partition rerouted 4 nets, moved no
+  other wire and gave SIGNOFF PASS with its own configuration and a frozen
+  table; its last step was run by hand after an interruption.
 
-The thinnest margins, each inside its target: top setup at SS +8.8 ps (an
-input path from `wt_weight[8]` through hold buffers), flat `clk` skew at SS
-93.5 ps of 100, top clock slew at TT 52.7 ps of 60 (the five kept trunk
-buffers), and hold at FF +9.9 ps (top) and +10.0 ps (partition). Sizing the
-trunk-level clock buffers before the trunk is routed would widen them; it
-has not been written.
+CI (`.ci/run`) passed on a fresh clone of 88d1e22 with an empty `HOME` and
+4 jobs in 40 min 25 s, beside the clean build. The commits after it change
+documents, run records and `runs/signoff.csv` only.
 
-Figures come from that clean build of afc2f67. The record check passed at
-both levels against `runs/signoff.csv`; the top's slack figures in it were
-renewed afterwards from this build (`signoff run --only slack --record`).
+The thinnest margins of release 1.1, each inside its target: top setup at
+SS +8.8 ps (an input path from `wt_weight[8]` through hold buffers), flat
+`clk` skew at SS 93.5 ps of 100, top clock slew at TT 52.7 ps of 60 (five
+trunk buffers that the ECO keeps at their size), and hold at FF +9.9 ps (top)
+and +10.0 ps (partition).
+
+The table gives release 1.1's figures, from its clean build of afc2f67.
 Every figure that rests on the SRAM macros' typical-only views is an
 estimate.
 
@@ -95,9 +106,9 @@ held for the whole flush, and at the top a free-block bit on a first-and-last
 beat, which never occurs. The top mutant that moved one grant by a cycle
 after a timeout flush is now caught by the bench.
 
-`.ci/run` passed on a fresh clone of ce96546 (release 1.1) with its own
+For release 1.1, `.ci/run` passed on a fresh clone of ce96546 with its own
 build folder and an empty `HOME`, in 24 min 41 s with 8 jobs, beside a
-sign-off run. The later commits change this README and run records only.
+sign-off run.
 
 ## Tools
 
@@ -113,13 +124,14 @@ package) for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset check and its self-test, the partition flow through placement with its checks, the floorplan and scan target check and its self-test, and `signoff run --early` at both levels |
-| `make signoff` | both levels to GDS, both whole `signoff` runs, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report and the shares; writes `build/signoff/make_signoff.txt` |
+| `make signoff` | both levels to GDS, both whole `signoff` runs, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report, the spare-cell report and the shares; writes `build/signoff/make_signoff.txt` |
 | `make carrier-gds`, `make top-gds` | one level through synthesis, floorplan, placement with scan stitching, clock tree, routing, ECO, fill and GDS under `build/flow` |
 | `make top-views` | the partition's LEF and its Liberty views, one corner a session |
 | `make carrier-final`, `make top-final` | the final database with a summary and picture |
 | `make scansim`, `make xreset`, `make xreset-netlist` | own simulations: scan shift through every chain, four-state reset check |
 | `make flat-timing`, `make clock-tree` | own flat timing and flat clock figures across the hierarchy |
 | `make manufacturability`, `make shares` | manufacturability report; SLVT, utilization and IR-drop sum |
+| `make spares`, `make spares-picture` | spare-cell report of both final databases (functions, share, distance to a group, ties, clocks), and pictures with the groups marked |
 | `make handoff`, `make handoff-selftest` | the views for chip integration under `build/handoff`, each read back, and broken inputs that must fail |
 | `make bump-sources` | the top's IR feed points at the bump sites, written into its sign-off settings from the routed database |
 | `make scansim-selftest`, `make flat-selftest`, `make report-selftest`, `make xreset-selftest`, `make targets-selftest` | broken inputs that each own check must fail on |
