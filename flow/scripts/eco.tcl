@@ -61,14 +61,18 @@ proc drive_strength {name} {
   return $drive
 }
 # Endpoints within these margins are repaired, and a second round repairs what
-# the first one's routing moved.
+# the first one's routing moved. The last round repairs hold alone: a swap to
+# SLVT or an upsized driver speeds up the paths behind it, and without a hold
+# round after it a hold miss would reach sign-off (the top's second round once
+# upsized 75 drivers and left a scan input's first flop at -7.8 ps).
 set setup_margin 10
 set hold_margin 10
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set edited 0
 set hold_index 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set round_start [clock seconds]
+  set hold_only [expr {$round == $rounds}]
 
   # Names only, taken at once: the path objects go stale with the next query
   set setup_cells {}
@@ -126,6 +130,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 
+  if {$hold_only} {
+    if {$setup_count || [dict size $slow_drivers]} {
+      puts "ECO: round $round repairs hold alone; $setup_count setup endpoints within the margin and [dict size $slow_drivers] slow drivers stay as they are"
+    }
+    set setup_cells {}
+    set setup_count 0
+    set slow_drivers {}
+  }
   if {$setup_count == 0 && [llength $hold_pins] == 0 && [dict size $slow_drivers] == 0} {
     puts "ECO: round $round, nothing to repair"
     break
@@ -280,3 +292,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
 if {!$edited} {
   file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route.odb
 }
+
+# The stage fails when its own timing, after the last round, still misses
+# setup or hold at either corner. The database is kept aside for reading, under
+# a name that no later stage takes.
+set misses {}
+foreach {figure value} [list "setup (slow)" $setup_slow "hold (fast)" $hold_fast "hold (slow)" $hold_slow] {
+  if {$value < 0} {
+    lappend misses [format "%s %.1f ps" $figure $value]
+  }
+}
+if {[llength $misses]} {
+  file rename -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_missed.odb
+  error "ECO: timing missed after $rounds rounds: [join $misses {, }] (database kept as 5_route_missed.odb)"
+}
+puts [format "ECO: done, setup %.1f ps (slow), hold %.1f ps (fast) %.1f ps (slow)" $setup_slow $hold_fast $hold_slow]
