@@ -12,6 +12,10 @@ FUNCTIONS = {
 }
 
 
+# The tie nets share the spare prefix
+DECLARATIONS = {"wire", "input", "output", "inout", "reg", "assign", "supply0", "supply1", "tri"}
+
+
 def netlist_cells(path, module):
     cells = {}
     inside = False
@@ -24,7 +28,7 @@ def netlist_cells(path, module):
                 inside = re.match(r"\\?([\w$]+)", words[1]).group(1) == module
             elif words[0] == "endmodule":
                 inside = False
-            elif inside and len(words) >= 2 and words[1].startswith("spare_g"):
+            elif inside and len(words) >= 2 and words[0] not in DECLARATIONS and words[1].startswith("spare_g"):
                 cells[words[1].rstrip("(")] = words[0]
     return cells
 

@@ -132,6 +132,7 @@ package) for the protocol models.
 | `make flat-timing`, `make clock-tree` | own flat timing and flat clock figures across the hierarchy |
 | `make manufacturability`, `make shares` | manufacturability report; SLVT, utilization and IR-drop sum |
 | `make spares`, `make spares-picture` | spare-cell report of both final databases (functions, share, distance to a group, ties, clocks), and pictures with the groups marked |
+| `make carrier-metal-eco`, `make top-metal-eco` | a metal-only ECO on a level's final database: the spare connections of `eco/<level>.eco` and, when `eco/rtl.patch` holds a change, its synthesised netlist, as the flow variant `build/flow/<level>_metal_eco`, checked by `signoff/<level>_eco.toml`; `make carrier-metal-eco-trial` and `make top-metal-eco-trial` run it with a patch that keeps the function |
 | `make handoff`, `make handoff-selftest` | the views for chip integration under `build/handoff`, each read back, and broken inputs that must fail |
 | `make bump-sources` | the top's IR feed points at the bump sites, written into its sign-off settings from the routed database |
 | `make scansim-selftest`, `make flat-selftest`, `make report-selftest`, `make xreset-selftest`, `make targets-selftest` | broken inputs that each own check must fail on |
