@@ -469,7 +469,7 @@ so pattern generation must take them from the build folder
 Spare cells
 ===========
 
-From release 1.2 on (not yet released, see *Open items*), both levels carry
+From release 1.2 on, both levels carry
 groups of spare cells for functional fixes after the base layers are taped
 out: 30 groups in the partition (so in each of its four
 instances) and 54 in the top's logic region west of the partition column. A
@@ -646,11 +646,12 @@ SS (+8.8 ps, on the input ``wt_weight[8]``), the flat ``clk`` skew at SS (93.5
 of 100 ps), the top's clock slew at TT (52.7 of 60 ps) and hold at FF (+9.9
 ps at the top, +10.0 ps in the partition).
 
-The build after release 1.1, with spare cells and sized trunk-fed clock
-buffers (run record *Release 1.2 build*), is not yet released: its partition
-is signed off, and its top misses hold by 2.6 ps at SS on one scan input path
-after the ECO's second round. Until that is fixed, chip integration takes
-release 1.1, which has no spare cells.
+Release 1.2 (run record *Release 1.2 build*) adds the spare cells and the
+metal-only ECO stage. Its clean build gave SIGNOFF PASS at both levels and
+every project check passes. Both levels also pass under the release bars. One trunk-fed clock driver at
+the top stays above the ECO's 62 ps at SS (a repeater on a long wire), and
+the top's clock slew at TT (43.8 ps) and flat ``clk`` skew at SS (87.3 ps)
+are both better than in release 1.1.
 
 The hand-off views under ``build/handoff`` are made by ``make handoff`` from
 whichever build is present; the figures in the sections above that name the

@@ -21,6 +21,7 @@ DESCRIPTIONS = [
     ("timing/*.rst", "timing model against flat timing"),
     ("timing/*.csv", "every port figure of that comparison"),
     ("doc/*.rst", "pin map of the top"),
+    ("spares/*_spares.csv", "spare cells of one level: instance, function, master, location"),
     ("checks/*.log", "read-back log"),
 ]
 

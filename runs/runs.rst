@@ -342,3 +342,43 @@ taps and macros over the core.
      - 0 (global route)
      - 0 (drc pass)
      - 74.7%
+   * - :doc:`release_1_2`
+     - 9fcf75e
+     - ``bnd_carrier``
+     - release build: ``make signoff`` from a clean checkout, whole sign-off: SIGNOFF PASS; final DEF equal to the first build's
+     - +31.3
+     - 0
+     - +29.3 / +10.0
+     - 0 (global route)
+     - 0 (drc pass)
+     - 55.4%
+   * - :doc:`release_1_2`
+     - 9fcf75e
+     - ``bnd_top``
+     - release build: ``make signoff`` from a clean checkout, whole sign-off: SIGNOFF PASS; the ECO's hold-only third round added 6 buffers; every own check passes, flat ``clk`` skew 87.3 ps SS
+     - +21.5
+     - 0
+     - +14.7 / +10.1
+     - 0 (global route)
+     - 0 (drc pass)
+     - 74.7%
+   * - :doc:`release_1_2`
+     - c300d58 ECO (scratch, on the release build's partition)
+     - ``bnd_carrier_eco``
+     - metal-only ECO trial, uninterrupted ``make carrier-metal-eco-trial``: 4 nets rerouted, no other wire moved; SIGNOFF PASS
+     - +31.3
+     - 0
+     - +29.3 / +10.0
+     - not run
+     - 0 (drc pass)
+     - 55.4%
+   * - :doc:`release_1_2`
+     - 1a86ee4 ECO (scratch, on the first build's top)
+     - ``bnd_top_eco``
+     - metal-only ECO trial: 4 nets rerouted, no other wire moved; SIGNOFF FAIL on the start database's hold miss, and on levels and record in the scratch set-up; frozen, equiv, rtl, gatesim, drc, lvs pass
+     - +21.4
+     - 0
+     - -2.6 / +2.8
+     - not run
+     - 0 (drc pass)
+     - 74.7%

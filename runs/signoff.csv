@@ -27,7 +27,7 @@ bnd_top,bench_grant_to_egress_cycles,5
 bnd_top,bench_ingress_bits_per_cycle,128
 bnd_top,bench_key_to_write_cycles,7
 bnd_top,bench_rebuild_walk_cycles,128
-bnd_top,cell_area_um2,3768.83
+bnd_top,cell_area_um2,3769.27
 bnd_top,core_area_um2,105268
 bnd_top,die_area_um2,107495
 bnd_top,excepted_endpoints,320

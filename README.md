@@ -19,51 +19,39 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
-Release 1.1 (ce96546) is **signed off**: one fresh clone of afc2f67 gave
-SIGNOFF PASS at both levels in `make signoff`, and again under the release
-bars (`runs/release_1_1.rst`). Its figures fill the table below.
-
 Release 1.2 adds spare-cell groups at both levels for metal-only ECOs, a
 spare-cell report, a metal-only ECO stage and trunk-fed clock buffers sized
-in the clock tree stage. It is **not yet signed off**. One fresh clone of cebbf86 ran `make signoff`
-with 8 threads (`runs/release_1_2.rst`):
+in the clock tree stage. One fresh clone of 9fcf75e ran `make signoff` with
+8 threads in 20,085 s: SIGNOFF PASS at both levels (29 and 31 checks), and
+the scan shift simulation, reset check, flat timing, flat clock tree,
+manufacturability report, spare report and shares all pass
+(`runs/release_1_2.rst`). Under the release bars (`signoff run --release`, empty pending list) both levels gave SIGNOFF PASS, and `make handoff` passed every read-back, the spare lists included. Release 1.2 is **signed off**.
 
-- Partition: SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release
-  bars after its record in `runs/signoff.csv` was renewed from this build.
-  The ECO found no slow trunk-fed clock driver (one in release 1.1).
-- Top: SIGNOFF FAIL on one check, `slack`: hold misses by 2.6 ps at SS
-  and 0.4 ps at TT on one endpoint (`scan_in[2]` to the first flop of chain
-  2); the other checks pass. The ECO's second round upsized drivers of slow
-  nets and left hold negative by its own estimate without stopping. The
-  `record` check fails too: the spares raise the top's cell area 2.0% over
-  the recorded figure (limit 2%). Own checks: flat timing fails hold at SS
-  (-15.3 ps), the scan shift simulation failed on the spare flops until it
-  skipped them (fixed after the build, then PASS at both levels), and the
-  reset check, flat clock tree (`clk` skew 87.3 ps at SS), manufacturability
-  report and shares pass. `make signoff` total: FAIL (3), 18,775 s. The
-  three misses stand in `signoff/pending`. The ECO kept one slow trunk-fed clock
-  driver (a repeater on a long wire, 127.2 ps), against five in release 1.1.
-- Spares (`make spares` on the final databases): 30 groups (360 cells, 1.70%
-  of the partition's cells) and 54 groups (648 cells, 2.60% of the top's),
-  every logic cell within 19.19 um (partition) and 19.48 um (top, west of the
-  partition column) of a complete group. The 183 top cells in the channels
-  and the east strip, which get no group, lie up to 198.8 um from one.
-- Metal-only ECO (`make carrier-metal-eco`): a trial that moved one gate's
-  loads onto a spare on this build's partition rerouted 4 nets, moved no
-  other wire and gave SIGNOFF PASS with its own configuration and a frozen
-  table; its last step was run by hand after an interruption.
+- Figures of that build: setup at SS +31.3 ps (partition) and +21.5 ps
+  (top), hold at FF +10.0 and +10.1 ps, top clock slew at TT 43.8 ps, flat
+  `clk` skew at SS 87.3 ps, flat hold at FF +8.3 ps.
+- The timing ECO's last round now repairs hold alone, and the stage fails
+  when its own timing still misses. The first clean build, of cebbf86, had
+  missed hold at the top by 2.6 ps after the ECO's second round.
+- Spares: 30 groups (360 cells, 1.70% of the partition's cells) and 54
+  groups (648 cells, 2.60% of the top's), every logic cell within 19.19 um
+  (partition) and 19.48 um (top, west of the partition column) of a complete
+  group. The 183 top cells in the channels and the east strip, which get no
+  group, lie up to 198.8 um from one.
+- Metal-only ECO: a trial that moved one gate's loads onto a spare of the
+  release build's partition rerouted 4 nets, moved no other wire and gave
+  SIGNOFF PASS with its own configuration and frozen table. The top's stage
+  has run once, on the first build's top (4 nets, no other wire), where its
+  sign-off failed on that database's own hold miss.
+- Open: one trunk-fed clock driver at the top stays above 62 ps at SS
+  (`max_length5067`, 127.2 ps, a repeater on a long wire); the top's slack,
+  power and wire-length rows in `runs/signoff.csv` are release 1.1's, met
+  within the record's tolerance, and were not renewed from this build.
 
-CI (`.ci/run`) passed on a fresh clone of 88d1e22 with an empty `HOME` and
-4 jobs in 40 min 25 s, beside the clean build. The commits after it change
-documents, run records and `runs/signoff.csv` only.
+Release 1.1 (ce96546) was signed off from a clean build of afc2f67
+(`runs/release_1_1.rst`). CI runs `.ci/run` on each landed commit.
 
-The thinnest margins of release 1.1, each inside its target: top setup at
-SS +8.8 ps (an input path from `wt_weight[8]` through hold buffers), flat
-`clk` skew at SS 93.5 ps of 100, top clock slew at TT 52.7 ps of 60 (five
-trunk buffers that the ECO keeps at their size), and hold at FF +9.9 ps (top)
-and +10.0 ps (partition).
-
-The table gives release 1.1's figures, from its clean build of afc2f67.
+The table gives release 1.1's figures, from its clean build of afc2f67; release 1.2's are in its run record.
 Every figure that rests on the SRAM macros' typical-only views is an
 estimate.
 
