@@ -38,6 +38,7 @@ include Makefile.check
 include Makefile.top
 include Makefile.xreset
 include Makefile.flat
+include checks/eco/Makefile.eco_checks
 include Makefile.scansim
 include Makefile.report
 include Makefile.handoff
@@ -64,9 +65,10 @@ tests/cases/hash_cases.memh: model/gen_cases.py model/bnd_model.py
 lock:
 	signoff lock
 
-bench:
+bench: eco-sources
 	signoff run signoff/bnd_carrier.toml --only lock,design,bench
 	signoff run signoff/bnd_top.toml --only lock,design,bench
+	signoff run signoff/bnd_top_eco.toml --only lock,design,bench --out build/signoff/bnd_top_eco_bench
 
 ci:
 	bash scripts/ci.sh

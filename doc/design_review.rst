@@ -190,3 +190,71 @@ Second review
        a pause and a marker to every partition.
      - bench ``rebuild`` (seed write in traffic, order checked); Murphi
        ``drain_move``
+
+Release 1.3 plan
+================
+
+The plan for release 1.3's change of function as a metal-only ECO on release
+1.2's top (``ID`` version 2, ``STATUS.DRAIN_DROPPED``) was read in one pass
+against the register block, the ECO stage, the patched top's sign-off
+configuration, the scan scripts and the sign-off documentation. Each finding
+was fixed in the plan before work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The ECO configuration's fault patches ``rtl/bnd_top.sv``, but the
+       patched design reads its copy under ``build/eco``, so the latency run
+       still passes and ``faults`` finds no catch.
+     - moderate
+     - The fault's entry remakes the patched copy with a ``build`` command.
+     - sign-off ``faults`` in the patched top's whole run
+   * - F2
+     - A fresh clone has neither the patched copy nor its ``design.json``, so
+       CI fails on a missing file, and CI already takes longer than its aim.
+     - moderate
+     - CI makes only the patched copy (``make eco-sources``) and runs
+       ``lock,design,bench`` of the ECO configuration; its coverage and
+       mutants run in ``make signoff``.
+     - the first CI run after the patch lands
+   * - F3
+     - Linking the new flop into the nearest chain can put a ``clk`` flop on
+       the ``hclk`` chain or join two clock leaves with no hold buffer, and
+       both scan checks rejected any used spare flop.
+     - serious
+     - The flop joins only between two flops of its own ``clk`` leaf; the ECO
+       writes its own chain file, and the scan shift simulation and the
+       floorplan and scan target check read the used spares from the patch
+       and judge them as logic flops.
+     - ``make scansim-eco`` and ``make top-targets-eco`` on the patched top
+   * - F4
+     - ``word`` alone also selects the partitions' registers (0x400 and
+       0x404 share the words of ``ID`` and ``STATUS``), so read terms joined
+       after the choice between top and partition data would change
+       ``CREDIT_LIMIT`` and ``EPOCH_TIMEOUT`` reads.
+     - serious
+     - The read terms join ahead of that choice and carry ``top_hit``; the
+       bench reads both partition registers and unmapped words with the new
+       bit set.
+     - release 1.3's bench tests, on the patched RTL and on the final
+       netlist (sign-off ``gatesim``)
+   * - F5
+     - One clean build (5 h 35 min for release 1.2) plus the ECO routing and
+       a sign-off with a functional ``equiv`` does not fit in one working
+       session.
+     - minor
+     - The ECO stage and its sign-off run beside the base top's sign-off with
+       the threads split; release runs and hand-off may follow on the same
+       build folder.
+     - run times in release 1.3's run record
+
+The model has no ``STATUS`` logic and stays out of the patch. The existing
+bench writes to ``STATUS`` that set every bit but bit 4 change with the patch
+to set every bit but the W1C ones, so they keep their meaning.

@@ -494,6 +494,12 @@ has only about 180 ps left after the top's 900 ps.
 Registers
 =========
 
+The map below is release 1.3's. It differs from release 1.2's in two fields
+of the top registers, the version in ``ID`` and ``STATUS.DRAIN_DROPPED``, and
+release 1.3 makes that change by a metal-only ECO on release 1.2's top
+(*Celestine-BND bonding distributor*, section "Release 1.3 change"). Release 1.2 reads
+0x424E_4401 from ``ID`` and 0 from ``STATUS`` bit 8.
+
 Addresses are byte offsets on the AHB port. Top registers sit at 0x000 to
 0x0FF and carrier *N*'s at 0x400 + 0x100 N, reached over its ``rg_`` bus with
 ``rg_addr`` = the low eight address bits. Reset values apply after a core
@@ -514,13 +520,13 @@ Top registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x424E_4401
-     - block identifier and version
+     - 0x424E_4402
+     - block identifier, version in bits 7:0
    * - 0x004
      - ``STATUS``
-     - RO, bit 4 W1C
+     - RO, bits 4 and 8 W1C
      - 0
-     - 3:0 sequencer state (``INIT_WALK`` 0, ``RUN`` 1, ``APPORTION`` 2, ``WALK_PAUSE`` 3, ``WALK`` 4, ``PARK`` 5, ``DRAIN_PAUSE`` 6, ``DRAIN`` 7, ``SEED_PAUSE`` 8, ``SEED_WAIT`` 9); 4 ``ZERO_WEIGHTS`` (sticky); 5 ``WEIGHTS_PENDING``; 6 ``SEED_PENDING``; 7 ``PARK_ACTIVE``
+     - 3:0 sequencer state (``INIT_WALK`` 0, ``RUN`` 1, ``APPORTION`` 2, ``WALK_PAUSE`` 3, ``WALK`` 4, ``PARK`` 5, ``DRAIN_PAUSE`` 6, ``DRAIN`` 7, ``SEED_PAUSE`` 8, ``SEED_WAIT`` 9); 4 ``ZERO_WEIGHTS`` (sticky); 5 ``WEIGHTS_PENDING``; 6 ``SEED_PENDING``; 7 ``PARK_ACTIVE``; 8 ``DRAIN_DROPPED`` (sticky)
    * - 0x008
      - ``HASH_SEED``
      - RW
@@ -596,6 +602,13 @@ Top registers
      - counter
      - 0
      - all-zero weight sets ignored
+
+``DRAIN_DROPPED`` is set on the edge on which ``DRAIN_DROPS`` takes the event
+of a parked packet dropped by the drain timeout, and only a write of 1 to bit
+8 or a core reset clears it. Software that polls ``STATUS`` thus sees a
+drain-timeout loss without reading and comparing the counter. A clearing
+write takes effect on the write edge of the access, the second of its four
+``clk`` edges in ``bnd_regs``.
 
 Carrier registers
 -----------------
@@ -679,6 +692,11 @@ Colliding requests
      - Outcome
    * - AHB write and a counter event on one register in one cycle
      - the written value is kept; the event is lost
+   * - AHB write to ``DRAIN_DROPS`` and a drain-timeout drop in one cycle
+     - the counter keeps the written value and loses the drop, and
+       ``STATUS.DRAIN_DROPPED`` is set
+   * - write of 1 to ``STATUS`` bit 8 and a drain-timeout drop in one cycle
+     - ``DRAIN_DROPPED`` stays set, so no drop goes unseen
    * - AHB write to ``EPOCH_TIMEOUT`` while a timeout is counting
      - the new value applies from the next cycle to the running count
    * - weight set during a rebuild or seed change

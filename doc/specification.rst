@@ -1071,13 +1071,68 @@ and SDC. It is signed off by ``signoff/bnd_carrier_eco.toml`` or
 the base layers, placement, logic, pins and outline against the unpatched
 final database. A functional change comes as a pair: the RTL and bench diff
 in ``eco/rtl.patch``, which make applies to a copy of ``rtl/`` and ``tb/`` and
-synthesizes with the partition's settings for the configuration's design and
-``files.synth``, and the spare connections that realize it. Logic then leaves
+synthesizes with the level's own frozen settings for the configuration's
+design and ``files.synth``, and the spare connections that realize it. Logic then leaves
 the frozen list. The changed registers' fan-in cones are copied from that
 netlist into the patch by hand, since register names match and gate and net
 names do not. The first sign-off run of a patched level records its figures
 with ``--record``. The routing session sweeps the whole block once, about 20
 minutes for the partition at four threads.
+
+Release 1.3 change
+------------------
+
+Release 1.3 is release 1.2 with two changes to the top's registers, made as
+a metal-only ECO on release 1.2's top after its base layers are frozen. The
+partitions, the top's base layers, placement, pins and outline stay exactly as
+released. ``ID`` reads version 2 (0x424E_4402), and ``STATUS`` bit 8 is the
+sticky ``DRAIN_DROPPED`` (*Celestine-BND interface*, section "Registers"). ``rtl/``
+and ``tb/`` keep release 1.2's sources, so ``make`` rebuilds release 1.2's
+layout from the same commit, and ``eco/rtl.patch`` carries the change of
+``bnd_regs`` and of the testbench.
+
+The new register is a spare flop. It has no reset pin and only ``QN``, so it
+stores the bit itself and the core reset is a term of its ``D``:
+
+.. code-block:: text
+
+   drain_dropped_next = rst_n & (event_pulse[4] | (drain_dropped & ~(status_select & acc_wdata[8])))
+
+The read terms join each ``acc_rdata`` register's data ahead of its enable
+mux and carry ``top_hit``. That matters because ``word`` alone also selects
+carrier *N*'s ``CREDIT_LIMIT`` (0x400 + 0x100 N) and ``EPOCH_TIMEOUT``, which
+share the low address bits of ``ID`` and ``STATUS``. Bit 0 of ``ID`` is
+cleared, bit 1 set and ``STATUS`` bit 8 driven only for a top access to word 0
+or 1 in the answer cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bit
+     - New data
+   * - ``acc_rdata[0]``
+     - old data and not (``stage[2]`` and ``top_hit`` and word 0)
+   * - ``acc_rdata[1]``
+     - old data or (``stage[2]`` and ``top_hit`` and word 0)
+   * - ``acc_rdata[8]``
+     - old data or (``stage[2]`` and ``top_hit`` and word 1 and ``drain_dropped``)
+
+The patch ``eco/bnd_top.eco`` takes 14 spares of groups 21 and 31, which
+lie next to ``u_regs``'s read registers. The nets that it reads were traced
+in release 1.2's final netlist, and the patch lists them with their functions
+and the distance of each used spare to the cells that it joins (27 um at
+most). The flop sits on the
+ungated ``clk`` leaf that also clocks ``remainder[2][16]`` and
+``remainder[2][17]``, two neighbours on scan chain 2, and the patch links it
+between them by metal only. That chain gains one flop and one inversion, and
+the ECO writes its own chain file for the scan checks.
+
+The patched top is signed off by ``signoff/bnd_top_eco.toml``. Its frozen
+list keeps the base layers, placement, pins and outline of release 1.2's top
+and leaves out logic, so the logic is judged by ``equiv`` against the patched
+synthesis and by ``rtl`` against the patched RTL. The GDS layers that differ
+from release 1.2's top are the masks that the chip team orders again, and
+the hand-off lists them.
 
 Registers
 =========
@@ -1091,7 +1146,9 @@ access that the master did not make, or performing one that it was told had
 failed. Core-side registers are in ``bnd_regs``; carrier registers are reached
 over each partition's ``rg_`` bus. Every register is 32 bits and every counter
 wraps. Counter events are registered once before the counter, so a counter
-moves one cycle after its event.
+moves one cycle after its event. ``STATUS.DRAIN_DROPPED`` (release 1.3) is set
+on the same edge as ``DRAIN_DROPS`` would count a drain-timeout drop, and a drop
+wins over a clearing write in the same cycle.
 
 An access takes four ``clk`` edges in ``bnd_regs``: decode, the write (and
 ``rg_sel``), and the answer, which samples ``rg_rdata`` one edge later than

@@ -32,11 +32,11 @@ bnd_top,core_area_um2,105268
 bnd_top,die_area_um2,107495
 bnd_top,excepted_endpoints,320
 bnd_top,exceptions,30
-bnd_top,hold_slack_ns,0.009939
+bnd_top,hold_slack_ns,0.010055
 bnd_top,max_delays_ns,1.111
 bnd_top,period_ns,1.111
-bnd_top,power_mw,150.587
-bnd_top,setup_slack_ns,0.008829
+bnd_top,power_mw,151.197
+bnd_top,setup_slack_ns,0.021507
 bnd_top,synth_cells,21952
 bnd_top,timed_endpoints,20292
-bnd_top,wire_length_um,292309
+bnd_top,wire_length_um,292571

@@ -16,6 +16,11 @@ signoff lock
 signoff run signoff/bnd_carrier.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/carrier_function"
 signoff run signoff/bnd_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
+# Release 1.3's patched top: its bench on the patched copy of the sources.
+# Coverage and mutants of the patched top run in make signoff.
+make eco-sources
+signoff run signoff/bnd_top_eco.toml -j "$jobs" --only lock,design,bench --out "$out/top_eco_function"
+
 # four-state reset check and its self-test
 make xreset xreset-selftest
 

@@ -9,8 +9,8 @@ gds = "build/flow/bnd_top_metal_eco/6_final.gds"
 
 [frozen]
 start = "build/flow/bnd_top/6_final.odb"
-keep = ["base_layers", "placement", "logic", "pins", "outline"]
-reason = "a metal-only ECO reconnects spare cells that are already placed, so every cell keeps its master and place, the fill stays, and the top level keeps its pins and outline. The logic holds while a patch only moves loads between equal gates, and a functional change takes logic out of this list"
+keep = ["base_layers", "placement", "pins", "outline"]
+reason = "a metal-only ECO reconnects spare cells that are already placed, so every cell keeps its master and place, the fill stays, and the top level keeps its pins and outline. The patch changes the function (release 1.3's ID version and STATUS.DRAIN_DROPPED), so the logic is left to equiv against the patched synthesis and rtl against the patched RTL"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -88,9 +88,11 @@ from = ["u_carrier*.wr_room"]
 to = ["u_datapath.u_dispatch.room_seen"]
 reason = "only bit 7 of each partition's wr_room reaches here untimed, and with seven classes it is tied to 0 inside the partition, so its timing view has no arc for it"
 
-# Review finding R4: one more dispatch stage must fail the latency run
+# Review finding R4: one more dispatch stage must fail the latency run. The
+# patched design reads its own copy of rtl/, which the build remakes.
 [[fault]]
 patch = "tests/faults/extra_dispatch_stage.patch"
+build = "make build/eco/rtl.done"
 fails = "bench:run/test=latency,seed=2"
 
 [[coverage.exclude]]

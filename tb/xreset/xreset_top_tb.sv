@@ -150,6 +150,49 @@ module xreset_top_tb;
     end
   end
 
+`ifdef XRESET_SPARE_FLOPS
+  // Spare flops used by an ECO
+  // They have no reset pin, so the core reset enters their D, and they are
+  // judged like a logic register. Each must be known when rst_n is released
+  // and at every clk edge after that. Unused spares are not judged.
+  `include "xreset_spare_flops.svh"
+
+  real spare_known_ns [SPARE_FLOPS > 0 ? SPARE_FLOPS : 1];
+
+  initial begin
+    for (int i = 0; i < SPARE_FLOPS; i++) begin
+      spare_known_ns[i] = -1.0;
+    end
+    #(CLK_HALF / 2);
+    for (int i = 0; i < SPARE_FLOPS; i++) begin
+      $display("xreset spare flop %s: QN %b before the first clk edge", spare_flop_name(i), spare_flop_qn[i]);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int i = 0; i < SPARE_FLOPS; i++) begin
+      if (rst_n) begin
+        check({spare_flop_name(i), " QN"}, spare_flop_qn[i]);
+      end else if (spare_known_ns[i] < 0.0 && !$isunknown(spare_flop_qn[i])) begin
+        spare_known_ns[i] = $realtime;
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    for (int i = 0; i < SPARE_FLOPS; i++) begin
+      if (spare_known_ns[i] < 0.0) begin
+        $display("xreset spare flop %s: QN %b at the rst_n release (%0.3f ns), never known during reset",
+                 spare_flop_name(i), spare_flop_qn[i], $realtime);
+      end else begin
+        $display("xreset spare flop %s: QN %b at the rst_n release (%0.3f ns), known from the clk edge at %0.3f ns",
+                 spare_flop_name(i), spare_flop_qn[i], $realtime, spare_known_ns[i]);
+      end
+      check({spare_flop_name(i), " QN at the rst_n release"}, spare_flop_qn[i]);
+    end
+  end
+`endif
+
   // hclk outputs; read data counts only at the end of an OKAY read data phase
   logic read_phase = 1'b0;
   int   transfers = 0;
@@ -319,6 +362,12 @@ module xreset_top_tb;
     join
     wait (frames == PACKETS);
     clk_cycles(TAIL_CYCLES);
+
+`ifdef XRESET_SPARE_FLOPS
+    for (int i = 0; i < SPARE_FLOPS; i++) begin
+      $display("xreset spare flop %s: QN %b at the end of the run", spare_flop_name(i), spare_flop_qn[i]);
+    end
+`endif
 
     $display("xreset bnd_top %s: 16 control and 9 data outputs, %0d clk and %0d hclk edges, %0d data samples, %0d frames, %0d AHB transfers, %0d unknown samples",
              (unknowns == 0) ? "PASS" : "FAIL", clk_edges, hclk_edges, data_samples, frames,

@@ -1,0 +1,1 @@
++test=drop_flag +seed=12
