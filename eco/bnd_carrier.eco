@@ -6,6 +6,8 @@
 #   use SPARE           take a spare cell (spare_g<N>_<function>) off dont_touch
 #   connect INST/PIN NET  move the pin onto NET, which is created if it is new
 #   disconnect INST/PIN   leave the pin open
+#   reroute NET           route an unchanged net again, for a pin that the
+#                         router can no longer reach beside the new wires
 #
 # A pin of a spare that no use line names is refused. Every net that loses
 # or gains a pin loses its wires and is routed again; every other wire stays.

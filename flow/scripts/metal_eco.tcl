@@ -216,6 +216,16 @@ foreach line $patch {
       $iterm connect $net
       dict set changed [$net getName] $net
     }
+    reroute {
+      if {[llength $words] != 2} {
+        utl::error FLW 977 "Metal ECO: patch line $line_number: reroute takes a net"
+      }
+      set net [$block findNet [lindex $words 1]]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        utl::error FLW 986 "Metal ECO: patch line $line_number: no signal net [lindex $words 1]"
+      }
+      dict set changed [$net getName] $net
+    }
     disconnect {
       if {[llength $words] != 2} {
         utl::error FLW 977 "Metal ECO: patch line $line_number: disconnect takes a pin"
@@ -233,6 +243,8 @@ puts -nonewline $file [join [lsort [dict keys $changed]] "\n"]
 close $file
 
 # Old wires of the changed nets
+# The DEF reader gives names without escapes (acc_wdata[8], not
+# acc_wdata\[8\]), so the nets to route are keyed that way.
 set to_route [dict create]
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -244,7 +256,7 @@ dict for {name net} $changed {
     $net setDoNotTouch 0
     odb::dbNet_destroy $net
   } elseif {$pins > 1} {
-    dict set to_route $name 1
+    dict set to_route [string map {\\ ""} $name] $name
   }
 }
 
@@ -291,7 +303,7 @@ if {[dict size $to_route]} {
     if {![llength $paths]} {
       utl::error FLW 982 "Metal ECO: net $name was not routed"
     }
-    set net [$block findNet $name]
+    set net [$block findNet [dict get $to_route $name]]
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
