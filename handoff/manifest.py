@@ -22,6 +22,8 @@ DESCRIPTIONS = [
     ("timing/*.csv", "every port figure of that comparison"),
     ("doc/*.rst", "pin map of the top"),
     ("spares/*_spares.csv", "spare cells of one level: instance, function, master, location"),
+    ("eco/*_layers.csv", "GDS layers against the release the ECO started from, changed or not"),
+    ("eco/*_nets.csv", "nets whose pins or routing the ECO changed"),
     ("checks/*.log", "read-back log"),
 ]
 

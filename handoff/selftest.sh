@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # Broken copies of a finished hand-off, each of which its read-back must fail
 #
-# Usage: selftest.sh HANDOFF_DIR HANDOFF_FROM SCRATCH
+# Usage: selftest.sh HANDOFF_DIR HANDOFF_FROM SCRATCH [eco]
 # Every case is a copy of HANDOFF_DIR made of hard links, with one file
 # replaced by a broken one, so nothing in HANDOFF_DIR is changed. SCRATCH may
-# lie in HANDOFF_DIR's work folder.
+# lie in HANDOFF_DIR's work folder. With eco, HANDOFF_DIR is the hand-off of
+# the patched top, whose own cases then run.
 
 set -u
 handoff=$1
 from=$2
 scratch=$3
+mode=${4:-release}
 make=${MAKE:-make}
 python=${HANDOFF_PYTHON:-python3}
 klayout_python=${PYTHON_EXE:-python3}
@@ -52,7 +54,7 @@ run_check() {
   while IFS= read -r file; do
     old+=(-o "$file")
   done < <(find "$case" handoff constraints checks/flat -type f)
-  if $make --no-print-directory -f Makefile.handoff HANDOFF_DIR="$case" HANDOFF_FROM="$from" \
+  if $make --no-print-directory -f Makefile.handoff HANDOFF_DIR="$case" HANDOFF_FROM="$from" "${eco_settings[@]}" \
       "${old[@]}" "$case/$target" > "$scratch/$name.log" 2>&1; then
     echo "selftest: $name: the check passed a broken input"
     missed=$((missed + 1))
@@ -63,6 +65,87 @@ run_check() {
     echo "selftest: $name: failed as it must ($(grep -m1 -E '^(FAIL|HANDOFF-ERROR|Error|Warning|handoff:)' "$scratch/$name.log" | cut -c1-120))"
   fi
 }
+
+eco_settings=()
+if [ "$mode" = eco ]; then
+  eco_run=${HANDOFF_ECO_RUN:-$from/flow/bnd_top_metal_eco}
+  eco_patch=${HANDOFF_ECO_PATCH:-eco/bnd_top.eco}
+  eco_settings=(HANDOFF_TOP_RUN="$eco_run" HANDOFF_SPARE_PATCH="$eco_patch"
+    HANDOFF_ECO_RELEASE="${HANDOFF_ECO_RELEASE:-}")
+
+  # A missing input of the ECO
+  inputs=$scratch/inputs
+  mkdir -p "$inputs"
+  for file in "$eco_run"/6_final.* "$eco_run"/6_0_metal_eco_nets.txt; do
+    ln -s "$(realpath "$file")" "$inputs/"
+  done
+  rm "$inputs/6_0_metal_eco_nets.txt"
+  if $make --no-print-directory -f Makefile.handoff HANDOFF_FROM="$from" HANDOFF_ECO_RUN="$inputs" \
+      HANDOFF_ECO_RELEASE="${HANDOFF_ECO_RELEASE:-}" handoff-eco-inputs > "$scratch/missing_eco_input.log" 2>&1; then
+    echo "selftest: missing_eco_input: passed without the ECO's net list"
+    missed=$((missed + 1))
+  else
+    echo "selftest: missing_eco_input: failed as it must ($(head -1 "$scratch/missing_eco_input.log"))"
+  fi
+
+  # A base layer that differs: one gate of a library cell goes, and the
+  # layer list is made again from that GDS. Cells that both streams hold
+  # carry each shape twice, so every copy of it goes.
+  case=$(new_case base_layer_changed)
+  "$klayout_python" - "$case/gds/bnd_top.gds" "$case/gds/bnd_top.new.gds" <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+gate = layout.find_layer(7, 0)
+cell = next(instance.cell for instance in layout.top_cell().each_inst()
+            if not instance.cell.shapes(gate).is_empty())
+first = next(iter(cell.shapes(gate).each())).polygon
+copies = [shape for shape in cell.shapes(gate).each() if shape.polygon == first]
+for shape in copies:
+    cell.shapes(gate).erase(shape)
+print(f"selftest: {len(copies)} copies of a 7/0 shape of {cell.name} removed")
+layout.write(sys.argv[2])
+EOF
+  replace "$case/gds/bnd_top.gds" "$case/gds/bnd_top.new.gds"
+  rm "$case/eco/bnd_top_layers.csv"
+  run_check "$case" checks/layers.log base_layer_changed
+
+  # The same GDS with the list made from the good one
+  case=$(new_case layer_list_stale)
+  ln -f "$scratch/base_layer_changed/gds/bnd_top.gds" "$case/gds/bnd_top.new.gds"
+  replace "$case/gds/bnd_top.gds" "$case/gds/bnd_top.new.gds"
+  run_check "$case" checks/layers.log layer_list_stale
+
+  # A changed net missing from the list
+  case=$(new_case net_missing)
+  awk -F, 'NR > 1 && $4 == "yes" && !done {done = 1; next} {print}' "$case/eco/bnd_top_nets.csv" \
+    > "$case/eco/bnd_top_nets.csv.new"
+  replace "$case/eco/bnd_top_nets.csv" "$case/eco/bnd_top_nets.csv.new"
+  run_check "$case" checks/nets.log net_missing
+
+  # A used spare still in the spare list
+  case=$(new_case used_spare_listed)
+  used=$(sed -nE 's/^use +(spare_g([0-9]+)_([a-z0-9_]+)) *$/\1,\2,\3/p' "$eco_patch" | head -1)
+  master=$(grep -m1 ",${used#*,*,}," "$case/spares/bnd_top_spares.csv" | cut -d, -f5)
+  { cat "$case/spares/bnd_top_spares.csv"; echo "bnd_top,$used,$master,0.000,0.000,R0"; } \
+    > "$case/spares/bnd_top_spares.csv.new"
+  replace "$case/spares/bnd_top_spares.csv" "$case/spares/bnd_top_spares.csv.new"
+  run_check "$case" checks/spares_bnd_top.log used_spare_listed
+
+  # A partition view that is not the release's
+  case=$(new_case partition_view_differs)
+  { cat "$case/lib/bnd_carrier_slow.lib"; echo "/* changed */"; } > "$case/lib/bnd_carrier_slow.lib.new"
+  replace "$case/lib/bnd_carrier_slow.lib" "$case/lib/bnd_carrier_slow.lib.new"
+  run_check "$case" checks/partition.log partition_view_differs
+
+  if [ $missed -gt 0 ]; then
+    echo "selftest: $missed broken inputs passed"
+    exit 1
+  fi
+  echo "selftest: every broken input of the ECO hand-off failed its read-back"
+  exit 0
+fi
 
 # Missing and stale inputs
 inputs=$scratch/inputs

@@ -272,6 +272,38 @@ switch $fault {
     $neighbour setPlacementStatus PLACED
     puts "$fault: selftest_neighbour abuts [$spare getName]"
   }
+  eco_input_tied {
+    # An input of a spare that the patch uses goes back to its tie net
+    set inst [$block findInst $::env(SPARE)]
+    set tie [$block findNet $::env(TIE_NET)]
+    $tie setDoNotTouch 0
+    [$inst findITerm $::env(PIN)] connect $tie
+    $tie setDoNotTouch 1
+    puts "$fault: $::env(SPARE)/$::env(PIN) on $::env(TIE_NET)"
+  }
+  eco_output_idle {
+    # The output of a spare that the patch uses comes off its net
+    set inst [$block findInst $::env(SPARE)]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        puts "$fault: $::env(SPARE)/[[$iterm getMTerm] getName] disconnected"
+      }
+    }
+  }
+  eco_unused_touched {
+    # A spare that the patch does not use gets a logic net on one input
+    set inst [$block findInst $::env(SPARE)]
+    set net [first_signal_net]
+    set iterm [$inst findITerm $::env(PIN)]
+    set tie [$iterm getNet]
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $iterm connect $net
+    $tie setDoNotTouch 1
+    $inst setDoNotTouch 1
+    puts "$fault: $::env(SPARE)/$::env(PIN) on [$net getName]"
+  }
   default {
     error "unknown fault $fault"
   }

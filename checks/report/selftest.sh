@@ -6,6 +6,8 @@ cd "$(dirname "$0")/../.."
 work=${1:-build/report/selftest}
 carrier_db=${SELFTEST_CARRIER_DB:-build/flow/bnd_carrier/6_final.odb}
 top_db=${SELFTEST_TOP_DB:-build/flow/bnd_top/6_final.odb}
+top_eco_db=${SELFTEST_TOP_ECO_DB:-build/flow/bnd_top_metal_eco/6_final.odb}
+eco_patch=${SELFTEST_ECO_PATCH:-eco/bnd_top.eco}
 openroad=${OPENROAD:-openroad}
 threads=${REPORT_THREADS:-2}
 padding_list=flow/generated/padding_masters.txt
@@ -15,7 +17,7 @@ mkdir -p "$work"
 failures=0
 
 # Every case starts from one snapshot, so a rebuild during the run can't mix databases.
-for base in "$carrier_db" "$top_db"; do
+for base in "$carrier_db" "$top_db" "$top_eco_db" "$eco_patch"; do
   if [ ! -r "$base" ]; then
     echo "FAIL selftest: $base is missing"
     exit 1
@@ -23,11 +25,13 @@ for base in "$carrier_db" "$top_db"; do
 done
 cp "$carrier_db" "$work/carrier.odb"
 cp "$top_db" "$work/top.odb"
-echo "bases: $carrier_db, $top_db"
+cp "$top_eco_db" "$work/top_eco.odb"
+cp "$eco_patch" "$work/patch.eco"
+echo "bases: $carrier_db, $top_db, $top_eco_db with $eco_patch"
 
 run_level() {
-  local name=$1 script=$2 db=$3 rules=$4
-  REPORT_DB=$db REPORT_RULES=$rules REPORT_FILE=$work/$name.txt \
+  local name=$1 script=$2 db=$3 rules=$4 patch=${5:-}
+  REPORT_ECO_PATCH=$patch REPORT_DB=$db REPORT_RULES=$rules REPORT_FILE=$work/$name.txt \
     "$openroad" -exit -no_init -threads "$threads" "checks/report/$script.tcl" > "$work/$name.log" 2>&1
 }
 
@@ -53,7 +57,7 @@ expect() {
 
 break_copy() {
   local fault=$1 base=$2
-  if FAULT=$fault SOURCE_DB=$base BROKEN_DB=$work/$fault.odb CLOCK_PORT=clk SPARE_PREFIX=spare_g \
+  if FAULT=$fault SOURCE_DB=$base SPARE=${SPARE:-} PIN=${PIN:-} TIE_NET=${TIE_NET:-} BROKEN_DB=$work/$fault.odb CLOCK_PORT=clk SPARE_PREFIX=spare_g \
       PADDING_MASTERS_FILE=$padding_list \
       "$openroad" -exit -no_init -threads "$threads" checks/report/break.tcl \
       > "$work/$fault.break.log" 2>&1 && [ -s "$work/$fault.odb" ]; then
@@ -137,6 +141,66 @@ for case in spare_input_open:tie_inputs spare_output_joined:open_outputs spare_g
     done
   fi
 done
+
+# Spare report of the patched top
+# The faults take the first used NAND2 or NOR2 of the patch, and the buffer
+# of the lowest group that the patch leaves alone.
+run_level top_eco_spares spares "$work/top_eco.odb" checks/report/bnd_top.tcl "$work/patch.eco"
+status=$?
+for item in patch patch_pins used_inputs used_outputs tie_inputs open_outputs tie_nets flop_scan dont_touch placement; do
+  expect top_eco_spares $item PASS $status
+done
+run_level eco_without_patch spares "$work/top_eco.odb" checks/report/bnd_top.tcl
+expect eco_without_patch tie_inputs FAIL $?
+
+used_gate=$(sed -nE 's/^use +(spare_g[0-9]+_(nand2|nor2)_[01]) *$/\1/p' "$work/patch.eco" | head -1)
+used_group=$(sed -E 's/^spare_g([0-9]+)_.*/\1/' <<< "$used_gate")
+case $used_gate in
+  *nand2*) tie_net=spare_g${used_group}_hi ;;
+  *) tie_net=spare_g${used_group}_lo ;;
+esac
+free_buffer=""
+for group in $(seq 0 99); do
+  if ! grep -qE "^use +spare_g${group}_" "$work/patch.eco"; then
+    free_buffer=spare_g${group}_buf
+    break
+  fi
+done
+if [ -z "$used_gate" ] || [ -z "$free_buffer" ]; then
+  echo "FAIL selftest: $eco_patch uses no NAND2 or NOR2, or every group"
+  failures=$((failures + 1))
+else
+  if SPARE=$used_gate PIN=B TIE_NET=$tie_net break_copy eco_input_tied "$work/top_eco.odb"; then
+    run_level eco_input_tied spares "$work/eco_input_tied.odb" checks/report/bnd_top.tcl "$work/patch.eco"
+    expect eco_input_tied used_inputs FAIL $?
+    cp "$work/patch.eco" "$work/patch_tied.eco"
+    echo "connect $used_gate/B $tie_net" >> "$work/patch_tied.eco"
+    run_level eco_input_tied_by_patch spares "$work/eco_input_tied.odb" checks/report/bnd_top.tcl "$work/patch_tied.eco"
+    status=$?
+    expect eco_input_tied_by_patch used_inputs PASS $status
+    expect eco_input_tied_by_patch patch_pins PASS $status
+  fi
+  if SPARE=$used_gate break_copy eco_output_idle "$work/top_eco.odb"; then
+    run_level eco_output_idle spares "$work/eco_output_idle.odb" checks/report/bnd_top.tcl "$work/patch.eco"
+    expect eco_output_idle used_outputs FAIL $?
+  fi
+  if SPARE=$free_buffer PIN=A break_copy eco_unused_touched "$work/top_eco.odb"; then
+    run_level eco_unused_touched spares "$work/eco_unused_touched.odb" checks/report/bnd_top.tcl "$work/patch.eco"
+    expect eco_unused_touched tie_inputs FAIL $?
+  fi
+
+  # Patch faults on the patched copy itself
+  cp "$work/patch.eco" "$work/patch_unread.eco"
+  echo "swap $used_gate/A $used_gate/B" >> "$work/patch_unread.eco"
+  run_level eco_patch_unread spares "$work/top_eco.odb" checks/report/bnd_top.tcl "$work/patch_unread.eco"
+  expect eco_patch_unread patch FAIL $?
+  cp "$work/patch.eco" "$work/patch_outside.eco"
+  echo "connect $free_buffer/A $tie_net" >> "$work/patch_outside.eco"
+  run_level eco_patch_outside spares "$work/top_eco.odb" checks/report/bnd_top.tcl "$work/patch_outside.eco"
+  expect eco_patch_outside patch FAIL $?
+  run_level eco_patch_missing spares "$work/top_eco.odb" checks/report/bnd_top.tcl "$work/absent.eco"
+  expect eco_patch_missing input FAIL $?
+fi
 
 # Rule and input faults
 grep -v '^SDFH' $padding_list > "$work/short_list.txt"

@@ -1,4 +1,4 @@
-# Floorplan, pin, scan, routing-layer and padding targets of a placed database
+# Floorplan, pin, scan, routing-layer and padding targets of a placed or final database
 
 set project_root [file normalize [file join [file dirname [info script]] .. ..]]
 set failures 0
@@ -52,6 +52,36 @@ foreach variable {TARGETS_DB TARGETS_CONFIG TARGETS_FILE} {
 puts "database $::env(TARGETS_DB)"
 puts "config   $::env(TARGETS_CONFIG)"
 puts "targets  $::env(TARGETS_FILE)"
+
+# Stage and ECO patch
+# A final database also holds fill and decap cells. Spares that a metal-only
+# ECO patch takes with its use lines are judged as logic cells.
+set stage [expr {[info exists ::env(TARGETS_STAGE)] && $::env(TARGETS_STAGE) ne "" ? $::env(TARGETS_STAGE) : "place"}]
+if {$stage ni {place final}} {
+  give_up input "TARGETS_STAGE is $stage, not place or final"
+}
+set used_spares {}
+set patch_given [expr {[info exists ::env(TARGETS_PATCH)] && $::env(TARGETS_PATCH) ne ""}]
+if {$patch_given} {
+  if {![file readable $::env(TARGETS_PATCH)]} {
+    give_up input "$::env(TARGETS_PATCH) is missing"
+  }
+  set patch_channel [open $::env(TARGETS_PATCH)]
+  set patch_lines [split [read $patch_channel] "\n"]
+  close $patch_channel
+  foreach line $patch_lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ne "use"} continue
+    if {[llength $words] != 2 || ![string match spare_g* [lindex $words 1]]} {
+      give_up input "$::env(TARGETS_PATCH): unreadable use line: $line"
+    }
+    lappend used_spares [lindex $words 1]
+  }
+}
+if {$stage ne "place" || $patch_given} {
+  puts "stage    $stage[expr {$stage eq "final" ? ", every item runs and padding_sites takes fill and decap cells as free sites" : ""}]"
+  puts "patch    [expr {$patch_given ? "$::env(TARGETS_PATCH), [llength $used_spares] spares used" : "none"}]"
+}
 
 # Targets
 # They are read in their own interpreter, so a misspelt name shows up as an
@@ -541,14 +571,18 @@ foreach inst $instances {
 }
 set scan_flops {}
 set spare_flops {}
+set used_flops {}
 set other_storage {}
 foreach inst $instances {
   set name [[$inst getMaster] getName]
   if {![dict exists $storage_masters $name] || ![dict get $storage_masters $name]} continue
-  if {[string match spare_g* [$inst getName]]} {
+  if {[string match spare_g* [$inst getName]] && [$inst getName] ni $used_spares} {
     lappend spare_flops $inst
   } elseif {[string match $scan_flop_master $name]} {
     lappend scan_flops $inst
+    if {[string match spare_g* [$inst getName]]} {
+      lappend used_flops $inst
+    }
   } else {
     dict incr other_storage $name
   }
@@ -559,21 +593,48 @@ check scan_flops "[llength $scan_flops] $scan_flop_master, $non_scan not scan[ex
 
 # Spare flops
 # A spare flop is a scan flop off every chain, with D, SI and SE held by its
-# group's tie-low cell.
-set tied_spares 0
-foreach inst $spare_flops {
-  set tied 1
-  foreach pin {D SI SE} {
+# group's tie-low cell. One that the patch uses is a logic flop instead, and
+# its D must be driven by a gate.
+proc tied_low {inst pins} {
+  foreach pin $pins {
     set net [[$inst findITerm $pin] getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-      set tied 0
+      return 0
     }
   }
-  incr tied_spares $tied
+  return 1
 }
-check spare_flops "[llength $spare_flops] spare flops, $tied_spares with D, SI and SE tied low" \
-  [expr {$tied_spares == [llength $spare_flops]}]
+set tied_spares 0
+foreach inst $spare_flops {
+  incr tied_spares [tied_low $inst {D SI SE}]
+}
+if {$patch_given} {
+  set missing [lmap name $used_spares {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  set undriven {}
+  foreach inst $used_flops {
+    set net [[$inst findITerm D] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      lappend undriven [$inst getName]
+    }
+  }
+  set faults {}
+  if {$tied_spares != [llength $spare_flops]} {
+    lappend faults "[expr {[llength $spare_flops] - $tied_spares}] unused not tied"
+  }
+  if {[llength $undriven]} {
+    lappend faults "D of [first_few $undriven] not driven by a gate"
+  }
+  if {[llength $missing]} {
+    lappend faults "not in the database: [first_few $missing]"
+  }
+  check spare_flops "[expr {[llength $spare_flops] + [llength $used_flops]}] spare flops, [llength $used_flops] used by the patch, $tied_spares with D, SI and SE tied low[expr {[llength $faults] ? ", [join $faults {, }]" : ""}]" \
+    [expr {[llength $faults] == 0}]
+} else {
+  check spare_flops "[llength $spare_flops] spare flops, $tied_spares with D, SI and SE tied low" \
+    [expr {$tied_spares == [llength $spare_flops]}]
+}
 
 # Scan chains
 # Each chain is followed from its scan_in port through SI and QN, across any
@@ -640,12 +701,14 @@ proc chain_successors {net scan_masters} {
 
 set chains 0
 set chained_flops 0
+set chain_members {}
 foreach bterm $bterms {
   if {![string match scan_in* [$bterm getName]]} continue
   set net [$bterm getNet]
   set length 0
   set ended 0
   set visited {}
+  set members {}
   while {$net ne "NULL" && ![dict exists $visited $net]} {
     dict set visited $net 1
     set successors [chain_successors $net $scan_masters]
@@ -656,11 +719,13 @@ foreach bterm $bterms {
       break
     }
     incr length
+    lappend members $object
     set net [output_net $object]
   }
   if {$ended && $length > 0} {
     incr chains
     incr chained_flops $length
+    dict set chain_members [$bterm getName] $members
   }
 }
 
@@ -674,8 +739,38 @@ if {$chains == 0} {
   }
 } else {
   check scan_chains "$chains chains ($scan_chains)" [expr {$chains == $scan_chains}]
-  check scan_chained_flops "$chained_flops of [llength $scan_flops] scan flops on a chain" \
-    [expr {$chained_flops == [llength $scan_flops]}]
+  if {!$patch_given} {
+    check scan_chained_flops "$chained_flops of [llength $scan_flops] scan flops on a chain" \
+      [expr {$chained_flops == [llength $scan_flops]}]
+  } else {
+    set position {}
+    dict for {port members} $chain_members {
+      foreach flop $members index [lsearch -all $members *] {
+        dict set position [$flop getName] [list $port $index]
+      }
+    }
+    set off_chain [lmap inst $used_flops {expr {[dict exists $position [$inst getName]] ? [continue] : $inst}}]
+    set chained_spares [lmap inst $spare_flops {expr {[dict exists $position [$inst getName]] ? [$inst getName] : [continue]}}]
+    check scan_chained_flops "$chained_flops of [llength $scan_flops] scan flops on a chain, [llength $off_chain] of [llength $used_flops] used spare flops off every chain[expr {[llength $chained_spares] ? ", unused spares on a chain: [first_few $chained_spares]" : ""}]" \
+      [expr {$chained_flops == [llength $scan_flops] - [llength $off_chain] && [llength $chained_spares] == 0}]
+
+    # A used spare flop left off the chains must keep SI and SE tied, so that
+    # shift mode can't load it from a stray net.
+    foreach inst $used_flops {
+      set name [$inst getName]
+      if {[dict exists $position $name]} {
+        lassign [dict get $position $name] port index
+        set members [dict get $chain_members $port]
+        set before [expr {$index > 0 ? [[lindex $members [expr {$index - 1}]] getName] : $port}]
+        set after [expr {$index < [llength $members] - 1 ? [[lindex $members [expr {$index + 1}]] getName] : "scan_out"}]
+        report spare_link "$name on chain [regsub -all {\D} $port {}] between $before and $after" INFO
+      } else {
+        set tied [tied_low $inst {SI SE}]
+        check spare_link "$name off every chain, D, SI, SE, CLK and QN stuck-at faults untested[expr {$tied ? "" : ", SI or SE not tied low"}]" \
+          $tied
+      }
+    }
+  }
 }
 
 # Routing layers
@@ -840,6 +935,9 @@ set site_width [[[lindex $rows 0] getSite] getWidth]
 set by_row {}
 foreach inst $instances {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  # Fill and decap cells of a final database may stand in the padding, as the
+  # routed report's padding rule allows.
+  if {$stage eq "final" && [[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [dict exists $listed [[$inst getMaster] getName]] [$inst getName]]
 }
@@ -860,7 +958,8 @@ dict for {y row_cells} $by_row {
     }
   }
 }
-check padding_sites "$padded_instances padded instances, [llength $crowded] with a neighbour closer than $padding_sites site[expr {[llength $crowded] ? ": [first_few $crowded]" : ""}]" \
+set spacers [expr {$stage eq "final" ? " (fill and decap cells are free sites)" : ""}]
+check padding_sites "$padded_instances padded instances, [llength $crowded] with a neighbour closer than $padding_sites site$spacers[expr {[llength $crowded] ? ": [first_few $crowded]" : ""}]" \
   [expr {[llength $crowded] == 0}]
 
 finish

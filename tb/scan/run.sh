@@ -24,6 +24,10 @@ defines=()
 netlists=("$carrier_netlist")
 if [[ $level == bnd_top ]]; then
   prepare+=(--top-netlist "$top_netlist" --top-report "$top_report")
+  # Spares that a metal-only ECO patch uses are logic flops
+  if [[ -n ${SCANSIM_PATCH:-} ]]; then
+    prepare+=(--patch "$SCANSIM_PATCH")
+  fi
   defines+=(+define+SCAN_TOP)
   netlists+=("$top_netlist")
 fi

@@ -65,10 +65,25 @@ def parse_report(path, clocks):
 
 
 SPARE_PREFIX = "spare_g"
+SPARE_FAULTS = "D, SI, SE, CLK and QN stuck-at 0 and 1"
 
 
-# Netlist: the one module's scan input width and its scan flops
-def parse_netlist(path, module):
+# Spares that a metal-only ECO patch takes with its use lines
+def parse_patch(path):
+    used = set()
+    for number, line in enumerate(read_text(path, "ECO patch").splitlines(), 1):
+        words = line.split()
+        if words[:1] != ["use"]:
+            continue
+        if len(words) != 2 or not words[1].startswith(SPARE_PREFIX):
+            raise ScanError(f"{path}:{number}: unreadable use line: {line!r}")
+        used.add(words[1])
+    return used
+
+
+# Netlist: the one module's scan input width, its scan flops and the spare
+# flops among them that a patch uses
+def parse_netlist(path, module, used_spares=frozenset()):
     text = read_text(path, "netlist")
     modules = re.findall(r"^module\s+(\S+)", text, re.MULTILINE)
     if modules != [module]:
@@ -77,13 +92,19 @@ def parse_netlist(path, module):
     if not width:
         raise ScanError(f"{path}: no scan_in bus")
     cells = re.findall(r"^ (\S+) (\\\S+|\S+) +\(", text, re.MULTILINE)
-    # Spare flops have D, SI and SE tied low and are on no chain
+    names = {name.lstrip("\\") for cell, name in cells}
+    missing = sorted(used_spares - names)
+    if missing:
+        raise ScanError(f"{path}: the patch uses {', '.join(missing)}, which the netlist does not hold")
+    # Spare flops have D, SI and SE tied low and are on no chain, unless the
+    # patch uses them as logic flops
     scan_flops = {name.lstrip("\\") for cell, name in cells
-                  if SCAN_FLOP.match(cell) and not name.lstrip("\\").startswith(SPARE_PREFIX)}
-    return int(width.group(1)) + 1, scan_flops
+                  if SCAN_FLOP.match(cell) and (not name.lstrip("\\").startswith(SPARE_PREFIX)
+                                                or name.lstrip("\\") in used_spares)}
+    return int(width.group(1)) + 1, scan_flops, scan_flops & used_spares
 
 
-def check_level(chains, expected_ids, scan_flops, label):
+def check_level(chains, expected_ids, scan_flops, label, spare_flops=frozenset()):
     if sorted(chains) != sorted(expected_ids):
         raise ScanError(f"{label}: report lists chains {sorted(chains)}, netlist needs {sorted(expected_ids)}")
     seen = set()
@@ -96,8 +117,24 @@ def check_level(chains, expected_ids, scan_flops, label):
             seen.add(name)
     total = sum(entry["length"] for entry in chains.values())
     print(f"{label}: {len(scan_flops)} scan flops in the netlist, {total} on {len(chains)} chains")
-    if total != len(scan_flops):
+
+    # A used spare flop may be left off every chain, and is then named with
+    # the faults that the shift can't reach
+    off_chain = sorted(spare_flops - seen)
+    if total != len(scan_flops) - len(off_chain):
         raise ScanError(f"{label}: chain lengths add up to {total}, the netlist has {len(scan_flops)} scan flops")
+    notes = []
+    for name in sorted(spare_flops):
+        if name in off_chain:
+            notes.append([f"{name}: off every chain, untested faults: {SPARE_FAULTS}", None])
+            continue
+        chain = next(chain for chain in chains if name in chains[chain]["flops"])
+        flops = chains[chain]["flops"]
+        index = flops.index(name)
+        before = flops[index - 1] if index > 0 else f"scan_in[{chain}]"
+        after = flops[index + 1] if index < len(flops) - 1 else f"scan_out[{chain}]"
+        notes.append([f"{name}: on chain {chain} between {before} and {after}", chain])
+    return notes
 
 
 def escaped(name):
@@ -106,21 +143,25 @@ def escaped(name):
 
 def prepare(args):
     carrier_chains = parse_report(args.carrier_report, ["clk"])
-    carrier_width, carrier_flops = parse_netlist(args.carrier_netlist, "bnd_carrier")
+    carrier_width, carrier_flops, _ = parse_netlist(args.carrier_netlist, "bnd_carrier")
     if carrier_width != PARTITION_CHAINS:
         raise ScanError(f"{args.carrier_netlist}: scan_in has {carrier_width} bits")
     check_level(carrier_chains, range(PARTITION_CHAINS), carrier_flops, "bnd_carrier")
 
     chains = {}
+    notes = []
     if args.level == "bnd_carrier":
         for chain, entry in carrier_chains.items():
             chains[chain] = dict(entry, probes=[escaped(name) for name in entry["flops"]])
     else:
         top_chains = parse_report(args.top_report, ["clk", "hclk"])
-        top_width, top_flops = parse_netlist(args.top_netlist, "bnd_top")
+        used_spares = parse_patch(args.patch) if args.patch else set()
+        top_width, top_flops, spare_flops = parse_netlist(args.top_netlist, "bnd_top", used_spares)
         if top_width != TOP_CHAINS + PARTITION_CHAINS * len(PARTITIONS):
             raise ScanError(f"{args.top_netlist}: scan_in has {top_width} bits")
-        check_level(top_chains, range(TOP_CHAINS), top_flops, "bnd_top")
+        notes = check_level(top_chains, range(TOP_CHAINS), top_flops, "bnd_top", spare_flops)
+        if args.patch:
+            print(f"bnd_top: the patch uses {len(used_spares)} spares, {len(spare_flops)} of them flops")
         for chain, entry in top_chains.items():
             chains[chain] = dict(entry, probes=[escaped(name) for name in entry["flops"]])
         for position, instance in enumerate(PARTITIONS):
@@ -154,7 +195,7 @@ def prepare(args):
     lines.append("endtask")
     (work / "scan_config.svh").write_text("\n".join(lines) + "\n")
 
-    expected = {"cycles": cycles, "snapshots": SNAPSHOTS, "chains": {str(chain): {key: chains[chain][key] for key in ("clock", "length", "flops")}
+    expected = {"cycles": cycles, "snapshots": SNAPSHOTS, "notes": notes, "chains": {str(chain): {key: chains[chain][key] for key in ("clock", "length", "flops")}
                                              for chain in range(count)}}
     (work / "expected.json").write_text(json.dumps(expected))
     print(f"{args.level}: {count} chains, {cycles} shift cycles")
@@ -202,6 +243,7 @@ def evaluate(args):
     patterns, responses, states = parse_result(work / "result.txt", count, cycles)
 
     failures = 0
+    results = {}
     for chain in range(count):
         entry = expected["chains"][str(chain)]
         length = entry["length"]
@@ -223,12 +265,19 @@ def evaluate(args):
                     break
 
         passed = errors == 0 and measured == length and misplaced == 0
+        results[chain] = passed
         failures += not passed
         measured_text = "none" if measured is None else str(measured)
         print(f"chain {chain:2d} {entry['clock']:4s} length {measured_text:>5s} report {length:5d} "
               f"bits {cycles - length:5d} mismatches {errors:5d} flops misplaced {misplaced:5d} "
               f"{'PASS' if passed else 'FAIL'}")
 
+    # The chain file places a used spare flop, and only passing chains confirm it
+    for text, chain in expected.get("notes", []):
+        if chain is not None:
+            print(f"{text} (chain {chain} {'PASS' if results[chain] else 'FAIL'})")
+        else:
+            print(text + (f" (unconfirmed, {failures} chains failed)" if failures else ""))
     if failures:
         raise ScanError(f"{failures} of {count} chains failed")
     print(f"{args.level}: all {count} chains pass")
@@ -268,6 +317,18 @@ def mutate(args):
         # SI of the flop halfway along chain 0 back to its own QN
         span = instance_span(text, first[len(first) // 2])
         edits = [(pin_net(text, span, "SI"), pin_net(text, span, "QN").group(1))]
+    elif args.case == "unlink_spare":
+        # The first spare flop of the report leaves its chain: its successor
+        # takes the spare's SI net, and the spare's SI its own QN
+        spares = [(flops, index) for chain in chains.values() for flops in [chain["flops"]]
+                  for index, name in enumerate(flops) if name.startswith(SPARE_PREFIX)]
+        if not spares or spares[0][1] == len(spares[0][0]) - 1:
+            raise ScanError(f"{args.report}: no spare flop with a successor on a chain")
+        flops, index = spares[0]
+        spare = instance_span(text, flops[index])
+        successor = instance_span(text, flops[index + 1])
+        edits = [(pin_net(text, successor, "SI"), pin_net(text, spare, "SI").group(1)),
+                 (pin_net(text, spare, "SI"), pin_net(text, spare, "QN").group(1))]
     elif args.case == "drivers":
         # A second buffer on scan_out[0] from the last flop of chain 0, so the
         # value is right and only the extra driver is wrong
@@ -302,8 +363,9 @@ def main():
             sub.add_argument("--carrier-report", required=True)
             sub.add_argument("--top-netlist")
             sub.add_argument("--top-report")
+            sub.add_argument("--patch")
     sub = commands.add_parser("mutate")
-    sub.add_argument("--case", required=True, choices=["swap", "break", "unstitch", "drivers"])
+    sub.add_argument("--case", required=True, choices=["swap", "break", "unstitch", "drivers", "unlink_spare"])
     sub.add_argument("--netlist", required=True)
     sub.add_argument("--report", required=True)
     sub.add_argument("--output", required=True)

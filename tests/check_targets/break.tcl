@@ -1,4 +1,4 @@
-# One fault in a copy of the placed partition
+# One fault in a copy of the placed partition or of the ECO's final top
 
 read_db $::env(SOURCE_DB)
 set db [ord::get_db]
@@ -36,6 +36,44 @@ proc stitch {chains} {
     }
     [$block findBTerm "scan_out\[$chain\]"] connect $net
   }
+}
+
+# The ECO's used spare flop, its chain successor and its group's tie-low net
+proc used_spare_flop {} {
+  set block [ord::get_db_block]
+  set file [open $::env(ECO_PATCH)]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^use (spare_g(\d+)_flop)$} $text -> name group]} {
+    error "the patch uses no spare flop"
+  }
+  set flop [$block findInst $name]
+  set successor NULL
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set successor [$iterm getInst]
+    }
+  }
+  set tie [$block findNet spare_g${group}_lo]
+  if {$successor eq "NULL" || $tie eq "NULL"} {
+    error "$name has no chain successor or no tie-low net"
+  }
+  return [list $flop $successor $tie]
+}
+
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
 }
 
 switch $fault {
@@ -156,6 +194,64 @@ switch $fault {
         break
       }
     }
+  }
+  eco_spare_on_hclk {
+    lassign [used_spare_flop] flop successor tie
+    move_pin $flop CLK [[$block findBTerm hclk] getNet]
+  }
+  eco_spare_other_leaf {
+    # Another leaf of the clk tree's register branch
+    lassign [used_spare_flop] flop successor tie
+    set own [[$flop findITerm CLK] getNet]
+    set other NULL
+    foreach net [$block getNets] {
+      if {[string match clknet_leaf_*_clk_tree*_regs [$net getName]] && $net ne $own} {
+        set other $net
+        break
+      }
+    }
+    if {$other eq "NULL"} {
+      error "no other clk leaf"
+    }
+    move_pin $flop CLK $other
+  }
+  eco_flop_bypassed {
+    # The spare's predecessor leaves the chain, which closes over it
+    lassign [used_spare_flop] flop successor tie
+    set predecessor [[[[$flop findITerm SI] getNet] getFirstOutput] getInst]
+    move_pin $flop SI [[$predecessor findITerm SI] getNet]
+    move_pin $predecessor SI [[$predecessor findITerm QN] getNet]
+  }
+  eco_spare_untied {
+    # An unused spare flop's D moves from its tie cell to scan_en
+    set used [lindex [used_spare_flop] 0]
+    foreach inst [$block getInsts] {
+      if {[string match spare_g*_flop [$inst getName]] && $inst ne $used} {
+        move_pin $inst D [[$block findBTerm scan_en] getNet]
+        break
+      }
+    }
+  }
+  eco_spare_d_tied {
+    lassign [used_spare_flop] flop successor tie
+    move_pin $flop D $tie
+  }
+  eco_chain_cut {
+    # The spare's successor takes its own QN on SI
+    lassign [used_spare_flop] flop successor tie
+    move_pin $successor SI [[$successor findITerm QN] getNet]
+  }
+  eco_spare_unlinked_enabled {
+    # The chain closes over the spare, whose SE stays on the scan enable
+    lassign [used_spare_flop] flop successor tie
+    move_pin $successor SI [[$flop findITerm SI] getNet]
+    move_pin $flop SI $tie
+  }
+  eco_spare_unlinked_tied {
+    lassign [used_spare_flop] flop successor tie
+    move_pin $successor SI [[$flop findITerm SI] getNet]
+    move_pin $flop SI $tie
+    move_pin $flop SE $tie
   }
   default {
     error "unknown fault $fault"

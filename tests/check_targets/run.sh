@@ -1,5 +1,6 @@
 #!/bin/bash
-# Target check against broken copies of the placed partition
+# Target check against broken copies of the placed partition, or of the top's
+# final database after its metal-only ECO when SELFTEST_ECO_DB names it
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -9,6 +10,13 @@ openroad=${OPENROAD:-openroad}
 threads=${CHECK_THREADS:-2}
 config=flow/bnd_carrier/config.mk
 targets=flow/targets/bnd_carrier.tcl
+eco_patch=${SELFTEST_ECO_PATCH:-eco/bnd_top.eco}
+if [ -n "${SELFTEST_ECO_DB:-}" ]; then
+  database=$SELFTEST_ECO_DB
+  config=flow/bnd_top/config.mk
+  targets=flow/targets/bnd_top.tcl
+  export TARGETS_STAGE=final TARGETS_PATCH=$eco_patch
+fi
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -43,7 +51,7 @@ expect_failure() {
 break_copy() {
   local fault=$1
   if FAULT=$fault SOURCE_DB=$work/clean.odb BROKEN_DB=$work/$fault.odb \
-      PADDING_MASTERS_FILE=flow/generated/padding_masters.txt \
+      PADDING_MASTERS_FILE=flow/generated/padding_masters.txt ECO_PATCH=$eco_patch \
       "$openroad" -exit -no_init -threads "$threads" tests/check_targets/break.tcl \
       > "$work/$fault.break.log" 2>&1 && [ -s "$work/$fault.odb" ]; then
     return 0
@@ -59,6 +67,90 @@ if run_check clean "$work/clean.odb" $config $targets; then
 else
   echo "FAIL clean: checker exit $? (see $work/clean.log)"
   failures=$((failures + 1))
+fi
+
+# ECO cases
+# A used spare flop may sit on its chain or off every chain with SI and SE
+# tied. An unused one must stay tied, and a used one needs a driven D.
+if [ -n "${SELFTEST_ECO_DB:-}" ]; then
+  if grep -q "^spare_link .* on chain .* INFO$" "$work/clean.log" \
+      && grep -Eq "^spare_flops .* 1 used by the patch, [0-9]+ with D, SI and SE tied low PASS$" "$work/clean.log"; then
+    echo "PASS clean_links: the used spare flop is on its chain"
+  else
+    echo "FAIL clean_links: no spare_link on a chain or no used spare counted (see $work/clean.log)"
+    failures=$((failures + 1))
+  fi
+  if break_copy eco_spare_unlinked_tied; then
+    if run_check eco_spare_unlinked_tied "$work/eco_spare_unlinked_tied.odb" $config $targets \
+        && grep -q "^spare_link .* off every chain, D, SI, SE, CLK and QN stuck-at faults untested *PASS$" \
+          "$work/eco_spare_unlinked_tied.log"; then
+      echo "PASS eco_spare_unlinked_tied: checker exit 0, the spare is named off every chain"
+    else
+      echo "FAIL eco_spare_unlinked_tied: the tied, unlinked spare did not pass (see $work/eco_spare_unlinked_tied.log)"
+      failures=$((failures + 1))
+    fi
+  fi
+  for case in eco_spare_untied:spare_flops eco_spare_d_tied:spare_flops eco_chain_cut:scan_chains \
+      eco_spare_unlinked_enabled:spare_link; do
+    fault=${case%%:*}
+    item=${case##*:}
+    if break_copy "$fault"; then
+      expect_failure "$fault" "$item" "$work/$fault.odb"
+    fi
+  done
+  TARGETS_PATCH=$work/absent.eco expect_failure patch_missing input "$work/clean.odb"
+
+  # The ECO's chain file, traced from each scan_in and held to the base chains
+  base_chains=${SELFTEST_BASE_CHAINS:-build/flow/bnd_top/scan_chains.txt}
+  trace_chains() {
+    local name=$1 db=$2 patch=$3 expected=$4
+    ECO_DB=$db ECO_PATCH=$patch BASE_CHAINS=$base_chains CHAINS_OUT=$work/$name.chains.txt \
+      "$openroad" -exit -no_init -no_splash -threads "$threads" flow/scripts/eco_scan_chains.tcl \
+      > "$work/$name.chains.log" 2>&1
+    local status=$?
+    local seen
+    seen=$(grep '^ECO SCAN CHAINS' "$work/$name.chains.log" | tail -1)
+    local written=0
+    [ -s "$work/$name.chains.txt" ] && written=1
+    if [[ $expected == PASS* ]] && [ $status -eq 0 ] && [ $written -eq 1 ] && [[ $seen == "ECO SCAN CHAINS $expected"* ]]; then
+      echo "PASS chains_$name: $seen"
+    elif [[ $expected != PASS* ]] && [ $status -ne 0 ] && [ $written -eq 0 ] \
+        && grep -Eq "^ECO SCAN CHAINS FAIL: .*$expected" "$work/$name.chains.log"; then
+      echo "PASS chains_$name: exit $status, $seen"
+    else
+      echo "FAIL chains_$name: exit $status, file written $written, $seen (wanted $expected)"
+      failures=$((failures + 1))
+    fi
+  }
+  trace_chains clean "$work/clean.odb" "$eco_patch" PASS
+  spare_chain=$(awk '$1 == "flop" && $4 ~ /^spare_g/ { chain = $2 } END { print chain }' "$work/clean.chains.txt")
+  if [ -n "$spare_chain" ] && [ "$(grep -c "^flop $spare_chain " "$work/clean.chains.txt")" -eq \
+      $(($(grep -c "^flop $spare_chain " "$base_chains") + 1)) ]; then
+    echo "PASS chains_clean_length: chain $spare_chain gains the spare flop alone"
+  else
+    echo "FAIL chains_clean_length: no chain gains exactly one spare flop (see $work/clean.chains.txt)"
+    failures=$((failures + 1))
+  fi
+  grep -vE '^use spare_g[0-9]+_flop$' "$eco_patch" > "$work/patch_without_flop.eco"
+  trace_chains spare_unused "$work/clean.odb" "$work/patch_without_flop.eco" "but the patch does not use it"
+  trace_chains chain_cut "$work/eco_chain_cut.odb" "$eco_patch" "is broken"
+  for case in eco_spare_on_hclk:"crosses clocks" eco_spare_other_leaf:"is on clock leaf" eco_flop_bypassed:"lost 1 flops"; do
+    fault=${case%%:*}
+    if break_copy "$fault"; then
+      trace_chains "$fault" "$work/$fault.odb" "$eco_patch" "${case#*:}"
+    fi
+  done
+  trace_chains spare_off_chain "$work/eco_spare_unlinked_tied.odb" "$eco_patch" PASS
+  if ! grep -q "off every chain" "$work/spare_off_chain.chains.log"; then
+    echo "FAIL chains_spare_off_chain: the unlinked spare is not named (see $work/spare_off_chain.chains.log)"
+    failures=$((failures + 1))
+  fi
+  if [ $failures -ne 0 ]; then
+    echo "targets-selftest: $failures cases failed"
+    exit 1
+  fi
+  echo "targets-selftest: every broken copy of the ECO's top failed and the clean copy passed"
+  exit 0
 fi
 
 # Stitched chains, as the flow will leave them
