@@ -502,6 +502,21 @@ partition that moved one gate's loads onto a spare of the same kind
 rerouted four nets, moved no other wire and gave SIGNOFF PASS (run record
 *Release 1.2 build*).
 
+Release 1.3 is such an ECO on the top. It changes ``ID`` and ``STATUS``
+(*Celestine-BND interface*, section "Registers") with 14 spares of groups 21 and 31
+and leaves the partitions untouched. The chip team keeps every base mask of
+release 1.2 (wells, fins, gates, active, selects, LIG, LISD and V0) and
+orders again the 11 masks that ``make handoff-eco`` lists as changed in
+``eco/bnd_top_layers.csv``: M1 to M6 and V1 to V5. M1 changes only at the M1
+enclosures of new vias on spare pins. The partition's views are release
+1.2's, byte for byte, so the partition needs no new mask. ``make
+handoff-eco`` also writes the changed nets (``eco/bnd_top_nets.csv``) and the
+spares that remain for the next ECO. Test patterns must take the new flop
+(``spare_g21_flop``), which sits on chain 2 between ``remainder[2][16]`` and
+``remainder[2][17]`` and makes that chain 1,411 flops long with one more
+inversion, and must count the 14 used spares' faults. The other 634 spares
+stay out of coverage.
+
 SRAM macros
 ===========
 

@@ -497,8 +497,8 @@ Registers
 The map below is release 1.3's. It differs from release 1.2's in two fields
 of the top registers, the version in ``ID`` and ``STATUS.DRAIN_DROPPED``, and
 release 1.3 makes that change by a metal-only ECO on release 1.2's top
-(*Celestine-BND bonding distributor*, section "Release 1.3 change"). Release 1.2 reads
-0x424E_4401 from ``ID`` and 0 from ``STATUS`` bit 8.
+(*Celestine-BND bonding distributor*, section "Release 1.3 change").
+Release 1.2 reads 0x424E_4401 from ``ID`` and 0 from ``STATUS`` bit 8.
 
 Addresses are byte offsets on the AHB port. Top registers sit at 0x000 to
 0x0FF and carrier *N*'s at 0x400 + 0x100 N, reached over its ``rg_`` bus with

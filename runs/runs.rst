@@ -382,3 +382,13 @@ taps and macros over the core.
      - not run
      - 0 (drc pass)
      - 74.7%
+   * - :doc:`release_1_3`
+     - 7eb312b ECO (scratch, on release 1.2's release build)
+     - ``bnd_top_eco``
+     - release 1.3's change (``ID`` version 2, ``STATUS.DRAIN_DROPPED``) on 14 spares: 32 nets changed, no other; whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own check on the patched top passes
+     - +21.4
+     - 0
+     - +14.7 / +10.1
+     - not run
+     - 0 (drc pass)
+     - 74.7%

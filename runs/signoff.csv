@@ -40,3 +40,24 @@ bnd_top,setup_slack_ns,0.021507
 bnd_top,synth_cells,21952
 bnd_top,timed_endpoints,20292
 bnd_top,wire_length_um,292571
+bnd_top_eco,bench_cycles,7544
+bnd_top_eco,bench_egress_loop24_limit16_bits_per_cycle,19.2
+bnd_top_eco,bench_egress_loop24_limit32_bits_per_cycle,32
+bnd_top_eco,bench_egress_min_bits_per_cycle,32
+bnd_top_eco,bench_grant_to_egress_cycles,5
+bnd_top_eco,bench_ingress_bits_per_cycle,128
+bnd_top_eco,bench_key_to_write_cycles,7
+bnd_top_eco,bench_rebuild_walk_cycles,128
+bnd_top_eco,cell_area_um2,3769.27
+bnd_top_eco,core_area_um2,105268
+bnd_top_eco,die_area_um2,107495
+bnd_top_eco,excepted_endpoints,320
+bnd_top_eco,exceptions,30
+bnd_top_eco,hold_slack_ns,0.010055
+bnd_top_eco,max_delays_ns,1.111
+bnd_top_eco,period_ns,1.111
+bnd_top_eco,power_mw,151.197
+bnd_top_eco,setup_slack_ns,0.021418
+bnd_top_eco,synth_cells,21658
+bnd_top_eco,timed_endpoints,20296
+bnd_top_eco,wire_length_um,292946

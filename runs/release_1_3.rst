@@ -1,0 +1,268 @@
+======================================================================
+Release 1.3: ID version 2 and STATUS.DRAIN_DROPPED as a metal-only ECO
+======================================================================
+
+Release 1.3 changes two fields of the top's registers on release 1.2's frozen
+base layers (specification, *Release 1.3 change*). ``ID`` reads 0x424E_4402,
+and ``STATUS`` bit 8 is the sticky ``DRAIN_DROPPED``. ``rtl/`` and ``tb/``
+stay as release 1.2 has them; the change is ``eco/rtl.patch`` (RTL and
+bench) and ``eco/bnd_top.eco`` (the spare connections). This record covers
+the development run of the ECO on release 1.2's release build. The clean
+build of release 1.3 has not run yet.
+
+Development run on release 1.2's build
+======================================
+
+The ECO stage ran in a scratch clone on a copy of release 1.2's release
+build (clean build of 9fcf75e), 8 threads, with the ORFS commands that
+``make top-metal-eco`` gives. The patched top's synthesis ran on its own, in
+about a minute at four threads. Then the whole sign-off of
+``signoff/bnd_top_eco.toml`` and the own checks ran on the result.
+
+The patch
+---------
+
+The nets that the patch reads were found in release 1.2's final netlist by
+simulating every net of the top with random vectors (the address biased
+towards the top's low words) and matching each against the functions it
+needs: ``u_regs/_1002_`` is ``stage[2] & top_hit``, ``u_regs/_0779_`` and
+``u_regs/_1222_`` give word 0 with it, and ``u_regs/_1663_`` is ``word !=
+1``. The patched connections were then simulated the same way against the
+intended next-state functions of ``acc_rdata[0]``, ``[1]``, ``[8]`` and the new
+flop, with no mismatch in 4,096 vectors. ``equiv`` later proved them (below).
+
+14 spares of groups 21 and 31 are used: the flop, both NAND2, both NOR2, both
+inverters and the AO22 of group 21, and both NAND2, both NOR2, the small
+inverter and the AO22 of group 31. The farthest cell that a used spare joins
+lies 26.9 um away (the ``acc_wdata[8]`` driver), between lower-left corners.
+No spare input is left on a tie net, so no AO22 or NAND input is tied to
+make a smaller gate.
+
+Scan: the flop sits on ``clknet_leaf_51_clk_tree5062_regs`` with
+``remainder[2][16]`` and ``remainder[2][17]``, neighbours on chain 2. The
+patch links it between them and gives it their ``SE`` net. Chain 2 grows
+from 1,410 to 1,411 flops and gains one inversion.
+
+The ECO stage
+-------------
+
+Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+     - Cause and fix
+   * - 1
+     - stopped in detailed routing, ``DRT-1231`` (no access point for
+       ``u_regs/cfg_hash_seed[30]``'s ``SE``)
+     - the pin's net ``net4997`` was held, and the new wires of ``_1002_``
+       and ``_0779_`` pass beside it. The stage now takes ``reroute NET``,
+       and the patch routes ``net4997`` again.
+   * - 2
+     - stopped after routing, ``FLW-0983`` (29 of 30 nets found in the
+       routed DEF)
+     - ``acc_wdata\[8\]`` was compared by its escaped name against the DEF
+       reader's unescaped one, so the scratch session held it instead of
+       routing it. Both sides now use the DEF name.
+   * - 3
+     - passed: 30 nets rerouted, 0 routing violations, 0 antenna
+       violations; about 1,500 s in all, 1,205 s of it the ECO script
+       (1,017 s when ``make`` ran it again, below)
+     -
+
+From the stage's own wire check (``reports/6_metal_eco_wires.txt``)::
+
+   Nets in the start DEF: 25336, in the final DEF: 25350
+   Nets changed by the patch: 32
+   Nets with other wires: 32
+   Nets that differ but were not changed by the patch: 0
+
+The 32 are the 30 rerouted nets and the two high tie nets
+(``spare_g21_hi``, ``spare_g31_hi``), which lost their NAND inputs and keep
+only their tie cell.
+
+The used groups (green) in ``make spares-picture-eco``'s picture of the
+patched top, with the other groups in magenta:
+
+.. image:: bnd_top_eco_spares.png
+   :width: 40%
+
+Changed masks
+-------------
+
+``make handoff-eco`` compares the patched top's GDS with release 1.2's, layer
+by layer. Every base layer (wells, fins, gates, active, selects, LIG, LISD,
+V0) is unchanged. Eleven masks change: M1 to M6 and V1 to V5. M1 changes in
+34 small polygons (0.0063 um2 in all), the M1 enclosures of the new V1 vias on
+spare pins. V6 and everything above M6 are unchanged.
+
+Sign-off
+--------
+
+The whole run of ``signoff/bnd_top_eco.toml`` with ``--record``, 8
+threads, 19:30 to 20:13 (2,576 s), beside CI on four jobs, gave **SIGNOFF
+PASS** ``bnd_top_eco``: 30 passed; not applicable: lock (the scratch clone has
+no locked files beside it), antenna, rebuilt, record. It is the patched top's
+first whole run, and its 21 figures are the ``bnd_top_eco`` rows of
+``runs/signoff.csv``. A first whole run, started at 18:27, had passed 29
+checks when it was stopped in its faults check (below); the second repeats
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Patched top
+     - Release 1.2's top
+   * - ``frozen``
+     - base layers, placement, pins, outline kept; 0 cells added, removed,
+       resized or moved; 32 nets rerouted
+     - not applicable
+   * - ``equiv`` (against the patched synthesis), ``rtl``
+     - proved, 739 s; passed
+     - passed
+   * - ``bench``, ``gatesim``
+     - 12 runs, the new ``drop_flag`` included; 24 of 24 on both netlists
+     - 11 runs
+   * - ``coverage``, ``mutants``
+     - 100% lines, 99.8% branches; 29 of 30 and 19 of 20 caught
+     - 100% / 99.8%; 29/30, 19/20
+   * - ``faults``
+     - the review's extra dispatch stage, planted in ``rtl/`` and remade
+       into ``build/eco`` by its ``build`` command, fails the latency run
+     - the same fault, in ``rtl/``
+   * - setup SS / TT / FF, ``func``
+     - +21.4 / +152.8 / +210.6 ps
+     - +21.5 / +152.7 / +210.5 ps
+   * - hold SS / TT / FF
+     - +14.7 / +18.3 / +10.1 ps
+     - +14.7 / +18.3 / +10.1 ps
+   * - setup SS, ``shift``
+     - +0.45 ns
+     - +0.45 ns
+   * - clock skew, port skew, clock slew TT
+     - 54.9, 19.9, 43.8 ps
+     - 54.9, 19.9, 43.8 ps
+   * - placed cells, utilization, synthesized cells
+     - 24,925, 74.7%, 21,658
+     - 24,925, 74.7%, 21,952
+   * - wire length, power, IR drop
+     - 292,946 um, 151.2 mW, 1.89%
+     - 292,571 um, 151.2 mW, 1.89%
+   * - DRC, LVS
+     - 0 (219 of 1,092 windows), clean
+     - 0, clean
+
+The patched synthesis has 294 cells fewer than release 1.2's, although it
+adds a register. The only RTL difference is in ``bnd_regs``; which part of
+its logic mapped smaller was not looked into. The layout is release 1.2's,
+and only ``equiv`` and ``size`` read the synthesized netlist.
+
+New paths
+---------
+
+``make eco-paths`` times every path that the patch makes, at SS for setup
+and at SS and FF for hold, in both modes, with the sign-off extraction of the
+patched top. Worst of each group, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup SS (func)
+     - Hold SS
+     - Hold FF
+   * - into the new flop (event, clear, reset, hold)
+     - +610.8
+     - +113.9
+     - +51.1
+   * - scan into the flop (from ``remainder[2][16]``)
+     - +968.5
+     - +51.8
+     - +21.5
+   * - flop to ``acc_rdata[8]``
+     - +865.7
+     - +133.2
+     - +61.9
+   * - flop to ``remainder[2][17]``'s ``SI``
+     - +944.0
+     - +71.0
+     - +30.3
+   * - ``ID`` terms into ``acc_rdata[0]`` and ``[1]``
+     - +225.1
+     - +137.9
+     - +62.4
+   * - ``STATUS`` bit 8 terms into ``acc_rdata[8]``
+     - +212.5
+     - +147.4
+     - +73.2
+
+Setup at the three read registers fell by 42 to 75 ps from release 1.2's (for
+example ``acc_rdata[1]`` from +295.1 to +220.0 ps), because one LVT x1 spare
+now stands between their old data and the register. Hold rose on every
+endpoint. In ``shift``, setup is above 9 ns on all of them.
+
+Own checks
+----------
+
+Each ran in the scratch clone with the committed targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scansim-eco``
+     - PASS: all 20 chains shift; ``spare_g21_flop`` on chain 2 between
+       ``remainder[2][16]`` and ``remainder[2][17]`` (1,411 flops)
+   * - ``make top-targets-eco``
+     - PASS: 35 items; 54 spare flops, 1 used by the patch, 53 with D, SI and
+       SE tied low
+   * - ``make xreset-netlist-eco``
+     - PASS: 0 unknown samples; ``spare_g21_flop``'s QN is X before the
+       first ``clk`` edge and 1 (bit clear) when ``rst_n`` is released
+   * - ``make flat-timing-eco``
+     - PASS: setup SS +30.1 ps, FF +196.6 ps; hold SS +14.7 ps, FF +8.3 ps
+       (release 1.2: +30.1, +198.1, +14.7, +8.3)
+   * - ``make clock-tree-eco``
+     - PASS: ``clk`` skew 87.3 ps SS, 55.0 ps FF; insertion 471.0 and
+       298.5 ps, as in release 1.2
+   * - ``make eco-paths``
+     - PASS (table above)
+   * - ``make manufacturability`` on the patched top
+     - PASS: trunk below M5 off the stubs 0.00 um, padding clean
+   * - ``make spares-eco``
+     - PASS: 14 used spares, 31 inputs on driven nets, 14 outputs loaded;
+       634 unused and untouched. After the ECO the farthest logic cell lies
+       29.18 um from a group with no cell used (reported, not judged: the
+       placement is release 1.2's), and 28.9 to 29.7 um from the nearest
+       unused spare of each function
+   * - ``make handoff-eco``
+     - PASS after one fix: its first layer check took M1 for a base layer
+       and failed on the 34 new M1 via enclosures. M1 is a metal mask, and
+       the base layers are those below it. Changed nets: 32, each in the
+       ECO stage's list; partition views equal to release 1.2's in 18
+       comparisons; 634 spares in the list
+
+``make scansim-eco`` was the first run through ``make`` in that clone, and
+it remade the ECO stage because the clone had no stamp for it (the first
+pass had run the stage's ORFS commands by hand). The remade DEF is identical
+to the first one, byte for byte. The first sign-off run, which was then in
+its faults check, was stopped and run again whole (below).
+
+Open
+====
+
+- The clean build of release 1.3 (``make signoff`` from a fresh clone with
+  an empty build folder), the release runs of the partition and the patched
+  top, and ``make handoff`` and ``make handoff-eco`` from that build. Its
+  sign-off of ``bnd_top_eco`` will be held to the rows that this run
+  recorded.
+- CI with the patched bench has not run on a landed commit yet. By hand,
+  ``.ci/run`` passed on a fresh clone of 7eb312b with an empty ``HOME`` in
+  2,394 s on four jobs, beside the sign-off run above; the patched bench took
+  185 s of it. It now runs on two threads beside the partition's placement.
+- Carried from release 1.2, for the next release that changes the base
+  layers: the trunk-fed clock repeater ``max_length5067`` at 127.2 ps.

@@ -19,6 +19,38 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
+Release 1.3 is in progress and not signed off. It changes two fields of the
+top's registers (`ID` reads version 2, and `STATUS` bit 8 is the sticky
+`DRAIN_DROPPED`) as a metal-only ECO on release 1.2's top. The partitions and
+the top's base layers, placement, pins and outline stay as released, and 11
+masks change (M1 to M6, V1 to V5). `rtl/` and `tb/` keep release 1.2's
+sources. The change is `eco/rtl.patch` (RTL and bench), with the spare
+connections in `eco/bnd_top.eco` (14 spares of groups 21 and 31).
+
+So far it has run on a copy of release 1.2's release build, with the code of
+7eb312b (`runs/release_1_3.rst`). The ECO changed 32 nets and no other
+(30 routed again), and the patched top's whole sign-off gave SIGNOFF PASS
+with 30 checks, `equiv` proving the patched netlist against the patched
+synthesis. Its figures are the `bnd_top_eco` rows of `runs/signoff.csv`.
+Every own check on the patched top passed. The paths that the patch made
+have at least +212.5 ps of setup at SS and +21.5 ps of hold at FF.
+
+Open: the clean build of release 1.3 (`make signoff` from a fresh clone),
+its release runs of the partition and the patched top, `make handoff` and
+`make handoff-eco` from it, and CI with the patched bench on a landed commit
+(by hand, `.ci/run` passed on a fresh clone of 7eb312b with an empty `HOME`
+in 2,394 s on four jobs beside a sign-off run; the patched bench now runs
+beside the partition's placement). Carried from release 1.2, for the next
+release that changes the base layers: the trunk-fed clock repeater
+`max_length5067` at 127.2 ps at SS.
+
+From one commit, `make signoff` builds release 1.2's levels from `rtl/` and
+then release 1.3's top from them: `eco/rtl.patch` is applied to a copy under
+`build/eco`, synthesised with the top's settings, and `make top-metal-eco`
+connects the spares on release 1.2's final top into
+`build/flow/bnd_top_metal_eco`. Release 1.2's results stay in `build/flow/bnd_top`
+and `build/flow/bnd_carrier`.
+
 Release 1.2 adds spare-cell groups at both levels for metal-only ECOs, a
 spare-cell report, a metal-only ECO stage and trunk-fed clock buffers sized
 in the clock tree stage. One fresh clone of 9fcf75e ran `make signoff` with
@@ -111,8 +143,8 @@ package) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset check and its self-test, the partition flow through placement with its checks, the floorplan and scan target check and its self-test, and `signoff run --early` at both levels |
-| `make signoff` | both levels to GDS, both whole `signoff` runs, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report, the spare-cell report and the shares; writes `build/signoff/make_signoff.txt` |
+| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `--only lock,design,bench` of the patched top, the four-state reset check and its self-test, the partition flow through placement with its checks, the floorplan and scan target check and its self-test, and `signoff run --early` at both levels |
+| `make signoff` | both levels to GDS, both whole `signoff` runs, release 1.3's patched top and its whole sign-off beside the top's, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report, the spare-cell report and the shares, and the same own checks on the patched top; writes `build/signoff/make_signoff.txt` |
 | `make carrier-gds`, `make top-gds` | one level through synthesis, floorplan, placement with scan stitching, clock tree, routing, ECO, fill and GDS under `build/flow` |
 | `make top-views` | the partition's LEF and its Liberty views, one corner a session |
 | `make carrier-final`, `make top-final` | the final database with a summary and picture |
@@ -122,6 +154,9 @@ package) for the protocol models.
 | `make spares`, `make spares-picture` | spare-cell report of both final databases (functions, share, distance to a group, ties, clocks), and pictures with the groups marked |
 | `make carrier-metal-eco`, `make top-metal-eco` | a metal-only ECO on a level's final database: the spare connections of `eco/<level>.eco` and, when `eco/rtl.patch` holds a change, its synthesised netlist, as the flow variant `build/flow/<level>_metal_eco`, checked by `signoff/<level>_eco.toml`; `make carrier-metal-eco-trial` and `make top-metal-eco-trial` run it with a patch that keeps the function |
 | `make handoff`, `make handoff-selftest` | the views for chip integration under `build/handoff`, each read back, and broken inputs that must fail |
+| `make handoff-eco`, `make handoff-eco-selftest` | release 1.3's patched top under `build/handoff_eco` (GDS, netlist, SPEF, the changed masks, the changed nets, the remaining spares, the partition's views byte for byte release 1.2's), each read back, after `make handoff` |
+| `make scansim-eco`, `make top-targets-eco`, `make xreset-netlist-eco`, `make flat-timing-eco`, `make clock-tree-eco`, `make eco-paths`, `make spares-eco` | the own checks on the patched top; `eco-paths` times every path that the patch made |
+| `make eco-sources` | the patched copy of the sources and the design files under `build/eco`, for the patched bench |
 | `make bump-sources` | the top's IR feed points at the bump sites, written into its sign-off settings from the routed database |
 | `make scansim-selftest`, `make flat-selftest`, `make report-selftest`, `make xreset-selftest`, `make targets-selftest` | broken inputs that each own check must fail on |
 | `make model` | the two Murphi models of drain-and-move (about four minutes, outside CI) |
