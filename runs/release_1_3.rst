@@ -43,6 +43,76 @@ Scan: the flop sits on ``clknet_leaf_51_clk_tree5062_regs`` with
 patch links it between them and gives it their ``SE`` net. Chain 2 grows
 from 1,410 to 1,411 flops and gains one inversion.
 
+The bench
+---------
+
+The bench part of ``eco/rtl.patch`` was written from the specification,
+apart from the RTL part. It changes the expected ``ID``, turns the two
+``STATUS`` writes that meant "every bit but bit 4" into 0xFFFF_FEEF (every bit
+but the W1C bits 4 and 8), adds ``DRAIN_DROPPED`` checks to the ``drain``
+run, and adds the run ``drop_flag`` (``eco/bench_plusargs.txt``, 6,573
+cycles). ``drop_flag`` parks five packets for a carrier that is held at a
+credit limit of 0, so that the drain drops each by its timeout. It places
+writes on the drop's edge by rewriting ``EPOCH_TIMEOUT`` while the timeout
+counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Lands
+     - Expected
+   * - ``DRAIN_DROPS`` = 0x100
+     - one edge before the drop
+     - counter 0x101, bit 8 set
+   * - ``DRAIN_DROPS`` = 0x200
+     - on the drop's edge
+     - counter 0x200 (event lost), bit 8 set
+   * - ``STATUS`` = 0x100
+     - on the drop's edge
+     - bit 8 stays set
+   * - ``STATUS`` = 0x100
+     - one edge after the drop
+     - bit 8 cleared
+   * - ``STATUS`` = 0x100
+     - one edge before the drop
+     - bit 8 set
+
+The first, second and fourth rows show in every run that the write really
+lands on the drop's edge. With the bit set, the run reads ``STATUS``, ``ID``,
+each carrier's ``CREDIT_LIMIT`` and ``EPOCH_TIMEOUT`` (values with bit 8
+clear) and twelve unmapped words, and writes zero to bit 8, all ones to other
+registers and to unmapped words, none of which may change the bit. A reset of
+the AHB side alone keeps the bit, and a core reset clears it.
+
+The new checks were run against release 1.2's design with sign-off's own
+bench and gate-level runs, from scratch configurations that put the patched
+bench beside the unpatched RTL and release 1.2's netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - patched RTL
+     - all 12 runs pass
+   * - release 1.2's RTL
+     - ``drain``, ``ahb`` and ``drop_flag`` fail, the other 9 pass
+       (``ID with DRAIN_DROPPED set (000) reads 424e4401, expected
+       424e4402``; ``STATUS after a drop lost by DRAIN_DROPS`` reads
+       00000001 for 00000101)
+   * - release 1.2's synthesized and final netlists (``gatesim``)
+     - the same three runs fail, from all four starts, on both netlists
+   * - copies of the patched ``bnd_regs`` with a clear that wins over a
+       drop, no set when the counter loses the event, bit 8 read on every
+       word 1, and the W1C decoded without ``top_hit``
+     - each fails ``drop_flag`` on its own check (the third on every
+       carrier's ``EPOCH_TIMEOUT`` and the unmapped words)
+
+The partition-register and unmapped-word reads pass on release 1.2, as they
+must. Sign-off's bench time rose from 16.3 to 19.7 s against its 40 s
+budget, and all runs together from 138,618 to 144,937 cycles.
+
 The ECO stage
 -------------
 
@@ -263,6 +333,9 @@ Open
 - CI with the patched bench has not run on a landed commit yet. By hand,
   ``.ci/run`` passed on a fresh clone of 7eb312b with an empty ``HOME`` in
   2,394 s on four jobs, beside the sign-off run above; the patched bench took
-  185 s of it. It now runs on two threads beside the partition's placement.
+  185 s of it. With the patched bench on two threads beside the partition's
+  placement, it passed on a fresh clone of 6fc113e with 8 jobs, alone on the
+  machine, in 1,684 s (release 1.2's landing: 1,686 s), still above the aim
+  of 20 minutes.
 - Carried from release 1.2, for the next release that changes the base
   layers: the trunk-fed clock repeater ``max_length5067`` at 127.2 ps.

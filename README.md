@@ -38,9 +38,9 @@ have at least +212.5 ps of setup at SS and +21.5 ps of hold at FF.
 Open: the clean build of release 1.3 (`make signoff` from a fresh clone),
 its release runs of the partition and the patched top, `make handoff` and
 `make handoff-eco` from it, and CI with the patched bench on a landed commit
-(by hand, `.ci/run` passed on a fresh clone of 7eb312b with an empty `HOME`
-in 2,394 s on four jobs beside a sign-off run; the patched bench now runs
-beside the partition's placement). Carried from release 1.2, for the next
+(by hand, `.ci/run` passed on a fresh clone of 6fc113e with an empty `HOME`
+and 8 jobs in 1,684 s, with the patched bench on two threads beside the
+partition's placement; release 1.2's landing took 1,686 s). Carried from release 1.2, for the next
 release that changes the base layers: the trunk-fed clock repeater
 `max_length5067` at 127.2 ps at SS.
 
@@ -159,6 +159,7 @@ package) for the protocol models.
 | `make eco-sources` | the patched copy of the sources and the design files under `build/eco`, for the patched bench |
 | `make bump-sources` | the top's IR feed points at the bump sites, written into its sign-off settings from the routed database |
 | `make scansim-selftest`, `make flat-selftest`, `make report-selftest`, `make xreset-selftest`, `make targets-selftest` | broken inputs that each own check must fail on |
+| `make scansim-eco-selftest`, `make targets-eco-selftest`, `make xreset-selftest-eco`, `make flat-selftest-eco`, `make eco-paths-selftest`, `make handoff-eco-selftest` | the same for the checks of the patched top, on its database |
 | `make model` | the two Murphi models of drain-and-move (about four minutes, outside CI) |
 
 Each flow stage depends on a checksum of its inputs, so a stage is redone only
