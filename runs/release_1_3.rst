@@ -322,6 +322,26 @@ pass had run the stage's ORFS commands by hand). The remade DEF is identical
 to the first one, byte for byte. The first sign-off run, which was then in
 its faults check, was stopped and run again whole (below).
 
+Known weaknesses
+================
+
+- The spare report only reports, and does not judge, the reach of the groups
+  left whole after the ECO (29.18 um here, against 20 um at placement),
+  since a metal-only change can't move a spare.
+- The scan checks judge used spare flops only; the 13 used spare gates are
+  judged by the spare report, ``equiv`` and the bench.
+- A spare flop linked into a chain must share its clock leaf with both
+  neighbours; a link across leaves with hold buffers would be refused.
+- The list of an unlinked spare flop's untested faults is fixed text, not a
+  fault simulation.
+- The self-tests of the patched top's checks need its database, so they are
+  not in CI, and ``make report-selftest`` now needs it too.
+- ``make eco-paths`` names its paths in a hand-written list; a missing
+  endpoint fails it, a missing branch through a listed endpoint does not.
+- ``drop_flag`` predicts ``hclk`` edges from 2.5 ns steps and keeps its
+  writes 30 ps clear of ``clk`` edges; its first, second and fourth writes
+  show in every run that the timing holds.
+
 Open
 ====
 
