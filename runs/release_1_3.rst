@@ -322,6 +322,28 @@ pass had run the stage's ORFS commands by hand). The remade DEF is identical
 to the first one, byte for byte. The first sign-off run, which was then in
 its faults check, was stopped and run again whole (below).
 
+CI
+==
+
+CI with the patched bench passed on the landing of 78c9c87 in 1,650 s
+(release 1.2's landing: 1,686 s; release 1.1's, 24 min 41 s; the aim is 20
+minutes). In it, the two levels' function runs (bench, coverage and mutants)
+ran one after the other on 8 jobs, and alone on four jobs they kept 2.1
+(partition, 513 s) and 2.4 (top, 661 s) threads busy on average
+(``/usr/bin/time`` on a fresh clone of 78c9c87, beside the clean build).
+``make ci`` therefore runs both function runs on half the jobs each and the
+patched bench on two threads, side by side in the background, beside the
+reset check, the partition's placement and the early runs, and waits for all
+three at the end; a failed background run fails CI with its name.
+
+- ``.ci/run`` on a fresh clone of 78c9c87 with this ``scripts/ci.sh``, an
+  empty ``HOME`` and 8 jobs, beside the clean build's flow on 8 threads:
+  passed in 1,004 s (top mutants 819 s, the longest step).
+- The same with ``eco/bench_plusargs.txt`` naming a run that the bench
+  doesn't know: failed in 795 s, with ``CI: top_eco_function failed with
+  exit status 1`` after the patched bench's ``SIGNOFF FAIL``, the other two
+  function runs and every foreground step passing.
+
 Known weaknesses
 ================
 
@@ -350,12 +372,5 @@ Open
   top, and ``make handoff`` and ``make handoff-eco`` from that build. Its
   sign-off of ``bnd_top_eco`` will be held to the rows that this run
   recorded.
-- CI with the patched bench has not run on a landed commit yet. By hand,
-  ``.ci/run`` passed on a fresh clone of 7eb312b with an empty ``HOME`` in
-  2,394 s on four jobs, beside the sign-off run above; the patched bench took
-  185 s of it. With the patched bench on two threads beside the partition's
-  placement, it passed on a fresh clone of 6fc113e with 8 jobs, alone on the
-  machine, in 1,684 s (release 1.2's landing: 1,686 s), still above the aim
-  of 20 minutes.
 - Carried from release 1.2, for the next release that changes the base
   layers: the trunk-fed clock repeater ``max_length5067`` at 127.2 ps.

@@ -11,18 +11,31 @@ mkdir -p "$out"
 # reference model
 python3 -m pytest -q -p no:cacheprovider tests
 
-# lock, design files, bench, coverage and mutants at both levels
+# lock, design files, bench, coverage and mutants at both levels, and the
+# bench of release 1.3's patched top, in the background beside the steps
+# below. Each run keeps about two of its threads busy on average (bench,
+# coverage and mutants of one level run side by side), so the three runs and
+# the partition's placement share the machine; coverage and mutants of the
+# patched top run in make signoff.
 signoff lock
-signoff run signoff/bnd_carrier.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/carrier_function"
-signoff run signoff/bnd_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_function"
-
-# Release 1.3's patched top: its bench on the patched copy of the sources,
-# on two threads beside the steps below. Coverage and mutants of the patched
-# top run in make signoff.
 make eco-sources
-signoff run signoff/bnd_top_eco.toml -j 2 --only lock,design,bench --out "$out/top_eco_function" \
-  > "$out/top_eco_function.log" 2>&1 &
-eco_bench=$!
+background=()
+stop_background() {
+  local entry
+  for entry in "${background[@]}"; do
+    kill "${entry##*:}" 2>/dev/null || true
+  done
+}
+trap stop_background EXIT
+run_bg() {
+  local name=$1
+  shift
+  signoff run "$@" --out "$out/$name" > "$out/$name.log" 2>&1 &
+  background+=("$name:$!")
+}
+run_bg carrier_function signoff/bnd_carrier.toml -j "$(( (jobs + 1) / 2 ))" --only lock,design,bench,coverage,mutants
+run_bg top_function signoff/bnd_top.toml -j "$(( (jobs + 1) / 2 ))" --only lock,design,bench,coverage,mutants
+run_bg top_eco_function signoff/bnd_top_eco.toml -j 2 --only lock,design,bench
 
 # four-state reset check and its self-test
 make xreset xreset-selftest
@@ -38,9 +51,18 @@ signoff run signoff/bnd_carrier.toml -j "$jobs" --early build/flow/bnd_carrier/3
 make top-synth CARRIER_DB=build/flow/bnd_carrier/3_place.odb CARRIER_SPEF=
 signoff run signoff/bnd_top.toml -j "$jobs" --early build/flow/bnd_top/1_synth.v
 
-eco_status=0
-wait $eco_bench || eco_status=$?
-cat "$out/top_eco_function.log"
-[ $eco_status -eq 0 ]
+failed=0
+for entry in "${background[@]}"; do
+  name=${entry%%:*}
+  status=0
+  wait "${entry##*:}" || status=$?
+  cat "$out/$name.log"
+  if [ $status -ne 0 ]; then
+    echo "CI: $name failed with exit status $status"
+    failed=1
+  fi
+done
+background=()
+[ $failed -eq 0 ]
 
 echo "CI PASS"

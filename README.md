@@ -36,13 +36,17 @@ Every own check on the patched top passed. The paths that the patch made
 have at least +212.5 ps of setup at SS and +21.5 ps of hold at FF.
 
 Open: the clean build of release 1.3 (`make signoff` from a fresh clone),
-its release runs of the partition and the patched top, `make handoff` and
-`make handoff-eco` from it, and CI with the patched bench on a landed commit
-(by hand, `.ci/run` passed on a fresh clone of 6fc113e with an empty `HOME`
-and 8 jobs in 1,684 s, with the patched bench on two threads beside the
-partition's placement; release 1.2's landing took 1,686 s). Carried from release 1.2, for the next
+its release runs of the partition and the patched top, and `make handoff`
+and `make handoff-eco` from it. Carried from release 1.2, for the next
 release that changes the base layers: the trunk-fed clock repeater
 `max_length5067` at 127.2 ps at SS.
+
+CI with the patched bench passed on the landing of 78c9c87 in 1,650 s
+(release 1.2's landing: 1,686 s; the aim is 20 minutes). `make ci` now runs
+the function runs of both levels and the patched bench side by side, in the
+background beside the reset check and the partition's placement: by hand,
+`.ci/run` passed on a fresh clone with an empty `HOME` and 8 jobs in
+1,004 s, beside the clean build's flow on 8 threads.
 
 From one commit, `make signoff` builds release 1.2's levels from `rtl/` and
 then release 1.3's top from them: `eco/rtl.patch` is applied to a copy under
@@ -76,9 +80,10 @@ manufacturability report, spare report and shares all pass
   has run once, on the first build's top (4 nets, no other wire), where its
   sign-off failed on that database's own hold miss.
 - Open: one trunk-fed clock driver at the top stays above 62 ps at SS
-  (`max_length5067`, 127.2 ps, a repeater on a long wire); the top's slack,
-  power and wire-length rows in `runs/signoff.csv` are release 1.1's, met
-  within the record's tolerance, and were not renewed from this build.
+  (`max_length5067`, 127.2 ps, a repeater on a long wire). The top's slack,
+  power and wire-length rows in `runs/signoff.csv`, still release 1.1's at
+  this release, were renewed from this build in 53d4583 (`--only
+  routing,power,slack --record`).
 
 Release 1.1 (ce96546) was signed off from a clean build of afc2f67
 (`runs/release_1_1.rst`). CI runs `.ci/run` on each landed commit.
@@ -143,7 +148,7 @@ package) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `--only lock,design,bench` of the patched top, the four-state reset check and its self-test, the partition flow through placement with its checks, the floorplan and scan target check and its self-test, and `signoff run --early` at both levels |
+| `make ci` | the test command: reference-model tests; in the background, `signoff run --only lock,design,bench,coverage,mutants` at both levels and `--only lock,design,bench` of the patched top, side by side; beside them the four-state reset check and its self-test, the partition flow through placement with its checks, the floorplan and scan target check and its self-test, and `signoff run --early` at both levels |
 | `make signoff` | both levels to GDS, both whole `signoff` runs, release 1.3's patched top and its whole sign-off beside the top's, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report, the spare-cell report and the shares, and the same own checks on the patched top; writes `build/signoff/make_signoff.txt` |
 | `make carrier-gds`, `make top-gds` | one level through synthesis, floorplan, placement with scan stitching, clock tree, routing, ECO, fill and GDS under `build/flow` |
 | `make top-views` | the partition's LEF and its Liberty views, one corner a session |
