@@ -49,10 +49,18 @@ line placed_cells "$cells (no taps, fillers or macros)"
 line slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
 line utilization_pct [format "%.1f (cells, taps and macros over the core)" [expr {100.0 * $area / $core_area}]]
 
-# Detailed router's last violation count, from the ECO's routing when it ran one
-set route_log_name $::env(LOG_DIR)/5_4_eco.log
-if {![file exists $route_log_name] || ![string match *Number\ of\ violations* [exec cat $route_log_name]]} {
-  set route_log_name $::env(LOG_DIR)/5_2_route.log
+# Detailed router's last violation count: from a metal-only ECO's routing,
+# else from the timing ECO's routing when it ran one, else from routing
+set route_log_name ""
+foreach stem {6_0_metal_eco 5_4_eco 5_2_route} {
+  set candidate $::env(LOG_DIR)/$stem.log
+  if {[file exists $candidate] && [string match *Number\ of\ violations* [exec cat $candidate]]} {
+    set route_log_name $candidate
+    break
+  }
+}
+if {$route_log_name eq ""} {
+  error "no detailed routing log with a violation count in $::env(LOG_DIR)"
 }
 set route_log [open $route_log_name]
 set violations unknown
@@ -60,7 +68,7 @@ foreach text [split [read $route_log] "\n"] {
   regexp {Number of violations = ([0-9]+)} $text -> violations
 }
 close $route_log
-line route_violations $violations
+line route_violations "$violations ([file tail $route_log_name])"
 close $summary
 puts [exec cat $summary_file]
 

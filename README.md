@@ -152,7 +152,7 @@ package) for the protocol models.
 | `make signoff` | both levels to GDS, both whole `signoff` runs, release 1.3's patched top and its whole sign-off beside the top's, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report, the spare-cell report and the shares, and the same own checks on the patched top; writes `build/signoff/make_signoff.txt` |
 | `make carrier-gds`, `make top-gds` | one level through synthesis, floorplan, placement with scan stitching, clock tree, routing, ECO, fill and GDS under `build/flow` |
 | `make top-views` | the partition's LEF and its Liberty views, one corner a session |
-| `make carrier-final`, `make top-final` | the final database with a summary and picture |
+| `make carrier-final`, `make top-final`, `make top-metal-eco-final` | the final database with a summary and picture (the last for the patched top) |
 | `make scansim`, `make xreset`, `make xreset-netlist` | own simulations: scan shift through every chain, four-state reset check |
 | `make flat-timing`, `make clock-tree` | own flat timing and flat clock figures across the hierarchy |
 | `make manufacturability`, `make shares` | manufacturability report; SLVT, utilization and IR-drop sum |
