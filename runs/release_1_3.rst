@@ -7,8 +7,128 @@ base layers (specification, *Release 1.3 change*). ``ID`` reads 0x424E_4402,
 and ``STATUS`` bit 8 is the sticky ``DRAIN_DROPPED``. ``rtl/`` and ``tb/``
 stay as release 1.2 has them; the change is ``eco/rtl.patch`` (RTL and
 bench) and ``eco/bnd_top.eco`` (the spare connections). This record covers
-the development run of the ECO on release 1.2's release build. The clean
-build of release 1.3 has not run yet.
+the clean build of release 1.3 and, before it, the development run of the
+ECO on release 1.2's release build.
+
+Clean build of release 1.3
+==========================
+
+One fresh clone of 78c9c87 with an empty build folder (its own ``build``
+folder, no link) ran ``make signoff`` with 8 threads from 21:23 on
+2026-12-28, at the start of a session. Steps and durations from
+``build/signoff/make_signoff.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time
+   * - ``carrier_gds`` (partition to GDS, 8 threads)
+     - PASS
+     - 4,054 s
+   * - ``signoff_carrier`` (beside the top's layout, 4 threads)
+     - **SIGNOFF PASS** ``bnd_carrier``, 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults
+     - 1,221 s
+   * - ``top_gds`` (8 threads)
+     - PASS
+     - 8,461 s
+   * - ``signoff_top`` (release 1.2's top, 4 threads)
+     - **SIGNOFF PASS** ``bnd_top``, 31 passed; not applicable: frozen,
+       antenna, rebuilt
+     - 3,458 s
+   * - ``top_eco`` (patched synthesis and ECO stage, 4 threads, beside
+       ``signoff_top``)
+     - PASS (ECO script 1,440 s)
+     - 1,742 s
+   * - ``signoff_top_eco`` (patched top, 4 threads, beside ``signoff_top``)
+     - **SIGNOFF PASS** ``bnd_top_eco``, 32 passed (lock and record
+       included); not applicable: antenna, rebuilt
+     - 3,869 s
+   * - own checks of both levels (scan shift 115 s, reset 71 s, flat timing
+       89 s, clock tree 82 s, manufacturability 25 s, spares 13 s, shares
+       2 s)
+     - PASS each
+     - 397 s
+   * - own checks of the patched top (scan shift 114 s, scan targets 12 s,
+       reset 45 s, flat timing 90 s, clock tree 89 s, new paths 39 s,
+       manufacturability 25 s, spares 9 s)
+     - PASS each
+     - 423 s
+   * - total (``make signoff``, 21:23 to 02:38)
+     - **PASS**
+     - 18,946 s
+
+The rebuilt levels are release 1.2's. Against release 1.2's release build
+(clean build of 9fcf75e), the partition's and the top's final DEF, netlist
+and timing views (LEF, Liberty at three corners) are equal byte for byte;
+both final SPEF files differ only in their ``*DATE`` line, and both GDS files
+differ only in the dates of their library and structure records (a
+comparison of every other GDS record). Every sign-off figure of both levels
+equals release 1.2's.
+
+The ECO stage, on 4 threads here against 8 in the development run, gave
+the same result: final DEF and netlist equal byte for byte, GDS equal apart
+from its dates, the same 32 changed nets and 0 others
+(``reports/6_metal_eco_wires.txt`` equal), 0 routing and antenna
+violations.
+
+Release runs
+------------
+
+From the same clone, with the pending list empty:
+
+- ``signoff run signoff/bnd_carrier.toml --release`` (4 threads, 00:27 to
+  00:45, beside the top's layout): **SIGNOFF PASS** ``bnd_carrier``, 29
+  passed, lock and record included; not applicable: frozen, antenna,
+  rebuilt, levels, faults.
+- ``signoff run signoff/bnd_top_eco.toml --release`` (4 threads, 01:21 to
+  02:25, beside the two sign-off runs of ``make signoff``): **SIGNOFF PASS**
+  ``bnd_top_eco``, 32 passed, lock, frozen, equiv, faults and record
+  included; not applicable: antenna, rebuilt.
+
+Every figure of the patched top's sign-off in this build equals the
+development run's, which are the ``bnd_top_eco`` rows of
+``runs/signoff.csv``: setup +21.4 / +152.8 / +210.6 ps and hold +14.7 /
++18.3 / +10.1 ps at SS / TT / FF, 29 of 30 and 19 of 20 mutants caught,
+100% lines and 99.8% branches, 0 DRC violations in 219 of 1,092 windows,
+IR drop 1.89%, 151.2 mW, 292,946 um of wire.
+
+The own checks of the patched top gave the development run's figures: flat
+``func`` setup +30.1 ps at SS and +196.6 ps at FF, hold +14.7 and +8.3 ps;
+flat ``clk`` skew 87.3 ps at SS and 55.0 ps at FF, insertion 471.0 ps; the
+new paths' report (``build/eco_paths/eco_paths.rpt``) equal line for line
+to the development run's, worst setup at SS +212.5 ps (``status8_data``).
+
+Hand-off
+--------
+
+After ``make signoff``, in the same clone: ``make handoff`` (02:39 to
+02:43) and ``make handoff-eco`` (to 02:48) both passed every read-back. From
+``make handoff-eco``: 46 GDS layers listed, base layers unchanged, 11 metal
+masks to order again (M1 to M6, V1 to V5); 32 changed nets, each from the
+ECO stage; 634 unused spares in the netlist with their masters, the 14 used
+ones left out; the partition's views equal byte for byte in 18 comparisons;
+GDS, netlist and SPEF read back.
+
+The top's layout pictures (``runs/bnd_top_layout.png``,
+``runs/bnd_top_routed.png``) were drawn by ``make top-metal-eco-final``'s
+commands from the development run's patched database, whose final DEF
+equals this build's byte for byte.
+
+Figures against release 1.2
+---------------------------
+
+Every figure of the README's target table is release 1.2's, except these
+of the top: setup at SS +21.4 ps (+21.5), at TT +152.8 (+152.7), at FF
++210.6 (+210.5); wire length 292,946 um (292,571), clock power 2.85 mW
+(2.84); flat ``func`` setup at FF +196.6 ps (+198.1). Two got worse:
+setup at SS by 0.1 ps and flat setup at FF by 1.5 ps. Their cause was not
+traced path by path; the only change on the die is the 32 changed nets
+(new wire and pin load beside ``u_regs``), which also account for the
+longer wire. Hold, skew, slew, IR drop, area, cells
+and every function figure are unchanged.
 
 Development run on release 1.2's build
 ======================================
@@ -336,7 +456,7 @@ patched bench on two threads, side by side in the background, beside the
 reset check, the partition's placement and the early runs, and waits for all
 three at the end; a failed background run fails CI with its name.
 
-- ``.ci/run`` on a fresh clone of 78c9c87 with this ``scripts/ci.sh``, an
+- ``.ci/run`` on a fresh clone of 78c9c87 with the ``scripts/ci.sh`` of 56000a0, an
   empty ``HOME`` and 8 jobs, beside the clean build's flow on 8 threads:
   passed in 1,004 s (top mutants 819 s, the longest step).
 - The same with ``eco/bench_plusargs.txt`` naming a run that the bench
@@ -367,10 +487,5 @@ Known weaknesses
 Open
 ====
 
-- The clean build of release 1.3 (``make signoff`` from a fresh clone with
-  an empty build folder), the release runs of the partition and the patched
-  top, and ``make handoff`` and ``make handoff-eco`` from that build. Its
-  sign-off of ``bnd_top_eco`` will be held to the rows that this run
-  recorded.
 - Carried from release 1.2, for the next release that changes the base
   layers: the trunk-fed clock repeater ``max_length5067`` at 127.2 ps.

@@ -392,3 +392,33 @@ taps and macros over the core.
      - not run
      - 0 (drc pass)
      - 74.7%
+   * - :doc:`release_1_3`
+     - 78c9c87
+     - ``bnd_carrier``
+     - release build: ``make signoff`` from a clean checkout, equal to release 1.2's partition; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +31.3
+     - 0
+     - +29.3 / +10.0
+     - 0 (global route)
+     - 0 (drc pass)
+     - 55.4%
+   * - :doc:`release_1_3`
+     - 78c9c87
+     - ``bnd_top``
+     - release build, release 1.2's top rebuilt equal to it; SIGNOFF PASS, 31 checks
+     - +21.5
+     - 0
+     - +14.7 / +10.1
+     - 0 (global route)
+     - 0 (drc pass)
+     - 74.7%
+   * - :doc:`release_1_3`
+     - 78c9c87 ECO
+     - ``bnd_top_eco``
+     - release build: the ECO stage beside the top's sign-off, 32 nets changed, no other; SIGNOFF PASS, 32 checks, and SIGNOFF PASS with ``--release``; every own check passes; ``make handoff-eco`` passes (11 masks, base layers unchanged)
+     - +21.4
+     - 0
+     - +14.7 / +10.1
+     - not run
+     - 0 (drc pass)
+     - 74.7%

@@ -19,27 +19,30 @@ The specification is `doc/specification.rst`, ports and registers are in
 
 ## Status
 
-Release 1.3 is in progress and not signed off. It changes two fields of the
-top's registers (`ID` reads version 2, and `STATUS` bit 8 is the sticky
-`DRAIN_DROPPED`) as a metal-only ECO on release 1.2's top. The partitions and
-the top's base layers, placement, pins and outline stay as released, and 11
-masks change (M1 to M6, V1 to V5). `rtl/` and `tb/` keep release 1.2's
-sources. The change is `eco/rtl.patch` (RTL and bench), with the spare
-connections in `eco/bnd_top.eco` (14 spares of groups 21 and 31).
+Release 1.3 is **signed off**. It changes two fields of the top's registers
+(`ID` reads version 2, and `STATUS` bit 8 is the sticky `DRAIN_DROPPED`) as
+a metal-only ECO on release 1.2's top. The partitions and the top's base
+layers, placement, pins and outline stay as released, and 11 masks change
+(M1 to M6, V1 to V5). `rtl/` and `tb/` keep release 1.2's sources. The
+change is `eco/rtl.patch` (RTL and bench), with the spare connections in
+`eco/bnd_top.eco` (14 spares of groups 21 and 31).
 
-So far it has run on a copy of release 1.2's release build, with the code of
-7eb312b (`runs/release_1_3.rst`). The ECO changed 32 nets and no other
-(30 routed again), and the patched top's whole sign-off gave SIGNOFF PASS
-with 30 checks, `equiv` proving the patched netlist against the patched
-synthesis. Its figures are the `bnd_top_eco` rows of `runs/signoff.csv`.
-Every own check on the patched top passed. The paths that the patch made
-have at least +212.5 ps of setup at SS and +21.5 ps of hold at FF.
+One fresh clone of 78c9c87 with an empty build folder ran `make signoff`
+with 8 threads in 18,946 s (`runs/release_1_3.rst`): SIGNOFF PASS for the
+partition (29 checks), release 1.2's top (31) and the patched top (32,
+`equiv` proving the patched netlist against the patched synthesis), and
+every own check on both tops passed. The rebuilt levels equal release 1.2's
+byte for byte (DEF, netlists, timing views; GDS and SPEF apart from dates).
+The ECO changed 32 nets and no other wire. Under the release bars
+(`signoff run --release`, empty pending list) the partition and the patched
+top gave SIGNOFF PASS, and `make handoff` and `make handoff-eco` passed every
+read-back: base layers unchanged, 11 masks to order again, 32 changed nets,
+634 spares left, the partition's views equal to release 1.2's in 18
+comparisons. The paths that the patch made have at least +212.5 ps of setup
+at SS and +21.5 ps of hold at FF. The layout pictures are of the patched top.
 
-Open: the clean build of release 1.3 (`make signoff` from a fresh clone),
-its release runs of the partition and the patched top, and `make handoff`
-and `make handoff-eco` from it. Carried from release 1.2, for the next
-release that changes the base layers: the trunk-fed clock repeater
-`max_length5067` at 127.2 ps at SS.
+Open: carried from release 1.2, for the next release that changes the base
+layers, the trunk-fed clock repeater `max_length5067` at 127.2 ps at SS.
 
 CI with the patched bench passed on the landing of 78c9c87 in 1,650 s
 (release 1.2's landing: 1,686 s; the aim is 20 minutes). `make ci` now runs
@@ -88,30 +91,33 @@ manufacturability report, spare report and shares all pass
 Release 1.1 (ce96546) was signed off from a clean build of afc2f67
 (`runs/release_1_1.rst`). CI runs `.ci/run` on each landed commit.
 
-The table gives release 1.1's figures, from its clean build of afc2f67; release 1.2's are in its run record.
-Every figure that rests on the SRAM macros' typical-only views is an
-estimate.
+The table gives release 1.3's figures, from its clean build of 78c9c87
+(`runs/release_1_3.rst`): the partition, which is release 1.2's, and the
+patched top. Where the patched top differs from release 1.2's top, release
+1.2's figure follows in brackets. Every figure that rests on the SRAM
+macros' typical-only views is an estimate.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup slack, SS / TT / FF, `func` | met | +35.8 / +61.8 / +75.3 ps | +8.8 / +150.7 / +200.6 ps | `signoff run` (slack) |
-| Hold slack, SS / TT / FF | met | +29.4 / +17.1 / +10.0 ps | +21.9 / +15.7 / +9.9 ps | `signoff run` (slack) |
-| Setup slack, SS, `shift` | met | +5.75 ns | +0.49 ns | `signoff run` (slack) |
-| Flat setup / hold, `func` | met | | +13.5 ps SS / +9.9 ps FF | `make flat-timing` |
-| Flat `clk` skew, insertion | 100 ps, 600 ps | | 93.5 ps SS, 57.5 ps FF; 478.5 ps | `make clock-tree` |
-| Clock skew, port register skew | port skew 55.6 ps | 44.7 ps, 29.6 ps | 51.4 ps, 22.5 ps | `signoff run` (clocks) |
-| Clock slew at TT | 60 ps | 40.5 ps | 52.7 ps | `signoff run` (clocks) |
+| Setup slack, SS / TT / FF, `func` | met | +31.3 / +58.9 / +72.3 ps | +21.4 / +152.8 / +210.6 ps (+21.5 / +152.7 / +210.5) | `signoff run` (slack) |
+| Hold slack, SS / TT / FF | met | +29.3 / +17.4 / +10.0 ps | +14.7 / +18.3 / +10.1 ps | `signoff run` (slack) |
+| Setup slack, SS, `shift` | met | +5.75 ns | +0.45 ns | `signoff run` (slack) |
+| Paths that the patch made, setup SS / hold FF | met | | at least +212.5 ps / +21.5 ps (hold at SS at least +51.8 ps) | `make eco-paths` |
+| Flat setup / hold, `func` | met | | +30.1 ps SS / +8.3 ps FF (setup at FF +196.6 ps; release 1.2: +198.1) | `make flat-timing-eco` |
+| Flat `clk` skew, insertion | 100 ps, 600 ps | | 87.3 ps SS, 55.0 ps FF; 471.0 ps | `make clock-tree-eco` |
+| Clock skew, port register skew | port skew 55.6 ps | 39.3 ps, 24.6 ps | 54.9 ps, 19.9 ps | `signoff run` (clocks) |
+| Clock slew at TT | 60 ps | 40.1 ps | 43.8 ps | `signoff run` (clocks) |
 | Data slew | 320 ps | met | met | `signoff run` (electrical) |
 | Static IR drop | 1% partition, 2% top, 3% together | 0.84% | 1.89% at bump sites; sum 2.73% | `signoff run` (ir), `make shares` |
 | DRC, LVS | clean | 0 (38 of 190 windows), clean | 0 (219 of 1,092 windows), clean | `signoff run` (drc, lvs) |
 | Reserved M7 tracks | none used | nothing on M7 | 0 shapes on 1,013 tracks | `make manufacturability` |
-| Clock trunks on M5 and above | all | 0.00 um below M5 (2,124 um on M5 and above) | 0.00 um below M5 (2,660 um on M5 and above) | `make manufacturability` |
-| Padding on qualifying cells | every one | 7,486, none crowded | 7,501, none crowded | `make manufacturability` |
-| SLVT share | at most 35% | 15.4% | 16.4% | `make shares` |
-| Utilization | partition 52% at the start | 55.2% | 74.6% | `signoff run` (placement) |
-| Placed cells | about 21,000 / 23,700 | 20,905 | 24,169 | `signoff run` (placement) |
-| Scan chains | stitched, every chain shifts | 4 chains, pass | 20 chains, pass | `make scansim` |
-| No unknown control output after reset | none | none (RTL and netlist) | none (RTL and netlist) | `make xreset`, `make xreset-netlist` |
+| Clock trunks on M5 and above | all | 0.00 um below M5 (2,361 um on M5 and above) | 0.00 um below M5 (3,948 um on M5 and above) | `make manufacturability` |
+| Padding on qualifying cells | every one | 7,546, none crowded | 7,609, none crowded | `make manufacturability` |
+| SLVT share | at most 35% | 15.2% | 15.8% | `make shares` |
+| Utilization | partition 52% at the start | 55.4% | 74.7% | `signoff run` (placement) |
+| Placed cells | about 21,000 / 23,700 | 21,191 | 24,925 | `signoff run` (placement) |
+| Scan chains | stitched, every chain shifts | 4 chains, pass | 20 chains, pass, the new register on chain 2 | `make scansim`, `make scansim-eco` |
+| No unknown control output after reset | none | none (RTL and netlist) | none (RTL and netlist) | `make xreset`, `make xreset-netlist-eco` |
 | Ingress throughput (workload) | at least 127 bits/cycle | | 128.00 | bench `workload` |
 | Lowest egress throughput (workload) | at least 31.7 bits/cycle | | 32.00 | bench `workload` |
 | Rebuild walk | at most 128 cycles | | 128 | bench, worst over all runs |
@@ -119,7 +125,8 @@ estimate.
 | Grant to first egress beat | at most 7 cycles | | 5 | bench, worst over all runs |
 | Line and branch coverage | 90% | 100% / 99.5% | 100% / 99.8% | `signoff run` (coverage) |
 | Mutants caught | 26 of 30, 14 of 20 | 29/30, 17/20 | 29/30, 19/20 | `signoff run` (mutants) |
-| Power (workload) | | 31.1 mW | 150.6 mW | `signoff run` (power) |
+| Power (workload) | | 31.2 mW | 151.2 mW | `signoff run` (power) |
+| Wire length | | 162,879 um | 292,946 um (292,571) | `signoff run` (routing) |
 | Die | 1.6 times taller than wide | 180.36 x 99.12 um | 259.2 x 414.72 um | floorplan, frozen |
 
 The surviving mutants were read against the specification and the RTL, not
