@@ -68,7 +68,8 @@
       "+test=malformed +seed=8",
       "+test=ahb +seed=9",
       "+test=resets +seed=10",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=drop_flag +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,6 @@ package bnd_pkg;
   localparam int PARK_LINES = 512;
   localparam int INGRESS_DEPTH = 16;
 
-  localparam logic [31:0] BLOCK_ID = 32'h424E_4401;
+  localparam logic [31:0] BLOCK_ID = 32'h424E_4402;
 
 endpackage

@@ -87,6 +87,7 @@ module bnd_regs
   logic [2:0]          stage;
 
   logic                status_select;
+  logic                drain_dropped;
   logic                seed_select;
   logic                class_map_select;
   logic                epoch_select;
@@ -163,6 +164,19 @@ module bnd_regs
     end
   end
 
+  // STATUS.DRAIN_DROPPED: set on the edge on which DRAIN_DROPS takes a drain
+  // drop event, cleared by writing 1 to STATUS bit 8. A drop in the cycle of
+  // a clearing write leaves it set, so that no drop goes unseen. It is set
+  // by the event even when a write to DRAIN_DROPS in the same cycle makes
+  // the counter lose it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_dropped <= 1'b0;
+    end else begin
+      drain_dropped <= event_pulse[4] | (drain_dropped & ~(status_select & acc_wdata[8]));
+    end
+  end
+
   // counters
   assign event_in = {ev_weight_zero, ev_rebuild, ev_drain_drop, ev_park_drop, ev_parked, ev_rx_malformed, ev_rx_packet};
 
@@ -190,7 +204,7 @@ module bnd_regs
 
   // read data
   assign word = acc_addr[7:2];
-  assign status_word = {24'd0, st_park_active, st_seed_pending, st_weights_pending, st_zero_weights, st_state};
+  assign status_word = {23'd0, drain_dropped, st_park_active, st_seed_pending, st_weights_pending, st_zero_weights, st_state};
   assign weight01_word = st_weights[31:0];
   assign weight23_word = st_weights[63:32];
   assign buckets01_word = {4'd0, st_bucket_counts[23:12], 4'd0, st_bucket_counts[11:0]};
