@@ -6,7 +6,10 @@
 // A pointer visits one class a cycle, adds the class's quantum once a visit and
 // grants while the head fits the deficit and the egress can take it. While a
 // marker is pending only classes with packets ahead of it are served, and after
-// a marker timeout those packets are granted for discard.
+// a marker timeout those packets are granted for discard. A class that the
+// pointer passes in the middle of a visit keeps it open: on the pointer's
+// return it grants while the head fits the kept deficit, and a head that does
+// not fit starts the next visit at once with the quantum.
 module carrier_sched
   import bnd_pkg::*;
 (
@@ -57,6 +60,7 @@ module carrier_sched
   logic [CLASSES-1:0][6:0]  tail;
   logic [CLASSES-1:0][12:0] deficit;
   logic [CLASSES-1:0]       credited;
+  logic [CLASSES-1:0]       passed;
   logic [CLASSES-1:0]       fits;
   logic [CLASSES-1:0]       stale;
 
@@ -98,9 +102,9 @@ module carrier_sched
       settled[c]       = head_ready[c] && !stale[c];
       normal_grant[c]  = serving[c] && settled[c] && fits[c] && send_ready;
       flush_grant[c]   = flush && noted[c] && head_ready[c] && discard_ready;
-      give_up[c]       = serving[c] && settled[c] && !fits[c];
+      give_up[c]       = serving[c] && settled[c] && !fits[c] && !passed[c];
       leave[c]         = !eligible[c] || give_up[c];
-      add_quantum[c]   = eligible[c] && !flush && !credited[c];
+      add_quantum[c]   = eligible[c] && !flush && (!credited[c] || (passed[c] && settled[c] && !fits[c]));
       clear_deficit[c] = !eligible[c] && empty[c];
       grant_here[c]    = at[c] && (normal_grant[c] || flush_grant[c]);
       commit_here[c]   = commit_valid && commit_class == 3'(c);
@@ -206,6 +210,7 @@ module carrier_sched
       pointer  <= 3'd0;
       at       <= CLASSES'(1);
       credited <= '0;
+      passed   <= '0;
       deficit  <= '0;
     end else begin
       if (move) begin
@@ -213,14 +218,20 @@ module carrier_sched
         at      <= {at[CLASSES-2:0], at[CLASSES-1]};
       end
       for (int c = 0; c < CLASSES; c++) begin
+        // A credited class that the pointer leaves without giving up, which
+        // happens only under a marker or during a flush, is marked passed.
         if (at[c] && clear_deficit[c]) begin
           deficit[c]  <= 13'd0;
           credited[c] <= 1'b0;
+          passed[c]   <= 1'b0;
         end else if (at[c] && add_quantum[c]) begin
           deficit[c]  <= deficit[c] + {1'b0, quantum[c]};
           credited[c] <= 1'b1;
+          passed[c]   <= 1'b0;
         end else if (at[c] && give_up[c]) begin
           credited[c] <= 1'b0;
+        end else if (at[c] && !eligible[c] && credited[c]) begin
+          passed[c]   <= 1'b1;
         end else if (grant_here[c] && !flush) begin
           deficit[c] <= deficit[c] - {2'd0, head_length[c]};
         end
