@@ -5,8 +5,8 @@
 # buffers and wire, which gives 600 ps here. Write-bus and register ports
 # run between top registers and this partition across the write-bus spine, and
 # the top keeps 550 ps of each 1111 ps cycle for its side of them. In shift the
-# scan ports go straight to the top's pins, whose budget is 3000 ps, and we add
-# 1000 ps for the top's buffers and wire across the die.
+# scan ports and scan_en go straight to the top's pins, whose budget is 3000 ps,
+# and we add 1000 ps for the top's buffers and wire across the die.
 
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
@@ -24,8 +24,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # Test controls
-# Shift holds scan enable and test mode high.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# scan_en is data in shift and is timed below to every SE pin and clock-gate
+# test enable. test_mode drives no logic.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -70,3 +70,5 @@ set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 100 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 4000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

@@ -19,8 +19,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # Test controls
-# Shift holds scan enable and test mode high.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# scan_en is data in shift and is timed below to every SE pin and clock-gate
+# test enable. test_mode drives no logic.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -65,7 +65,7 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # Scan ports and test controls
 # Chain 3 is the top's hclk chain and every other chain runs on clk.
-set core_scan_inputs [get_ports {scan_en test_mode}]
+set core_scan_inputs [get_ports test_mode]
 set core_scan_outputs {}
 for {set chain 0} {$chain < 20} {incr chain} {
   if {$chain == 3} continue
@@ -80,6 +80,17 @@ set_input_delay {*}$ahb_outside -max 3000 [get_ports {scan_in[3]}]
 set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$ahb_outside -max 3000 [get_ports {scan_out[3]}]
 set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[3]}]
+
+# scan_en has its budget against clk for the clk chains and against hclk for
+# the hclk chain. The tester drives it for each domain in that domain's cycle,
+# so an edge of one clock never captures it against the other.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 3000 $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+set_input_delay {*}$ahb_outside -max 3000 -add_delay $scan_enable
+set_input_delay {*}$ahb_outside -min 0 -add_delay $scan_enable
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
 
 # Resets
 # rst_n and hrst_n are asynchronous at the pins and enter two-flop

@@ -8,6 +8,9 @@ source constraints/bnd_top_func.sdc
 # Sign-off holds both per mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Both change only between shift bursts, long before and after any clock
-# edge that uses them, so the flow does not time them against clk or hclk.
-set_false_path -from [get_ports {scan_en test_mode}]
+# scan_en is timed as in shift, with 3 ns of the 10 ns shift cycle outside,
+# so that its tree gets setup and hold repair against that budget. The flow
+# runs at the functional cycle, so the bound is set as a maximum delay.
+set_input_delay {*}$core_outside -max 3000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]
