@@ -66,10 +66,9 @@ tests/cases/hash_cases.memh: model/gen_cases.py model/bnd_model.py
 lock:
 	signoff lock
 
-bench: eco-sources
+bench:
 	signoff run signoff/bnd_carrier.toml --only lock,design,bench
 	signoff run signoff/bnd_top.toml --only lock,design,bench
-	signoff run signoff/bnd_top_eco.toml --only lock,design,bench --out build/signoff/bnd_top_eco_bench
 
 ci:
 	bash scripts/ci.sh

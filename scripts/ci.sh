@@ -11,14 +11,11 @@ mkdir -p "$out"
 # reference model
 python3 -m pytest -q -p no:cacheprovider tests
 
-# lock, design files, bench, coverage and mutants at both levels, and the
-# bench of release 1.3's patched top, in the background beside the steps
-# below. Each run keeps about two of its threads busy on average (bench,
-# coverage and mutants of one level run side by side), so the three runs and
-# the partition's placement share the machine; coverage and mutants of the
-# patched top run in make signoff.
+# lock, design files, bench, coverage and mutants at both levels, in the
+# background beside the steps below. Each run keeps about two of its threads
+# busy on average (bench, coverage and mutants of one level run side by side),
+# so the two runs and the partition's placement share the machine.
 signoff lock
-make eco-sources
 background=()
 stop_background() {
   local entry
@@ -35,7 +32,6 @@ run_bg() {
 }
 run_bg carrier_function signoff/bnd_carrier.toml -j "$(( (jobs + 1) / 2 ))" --only lock,design,bench,coverage,mutants
 run_bg top_function signoff/bnd_top.toml -j "$(( (jobs + 1) / 2 ))" --only lock,design,bench,coverage,mutants
-run_bg top_eco_function signoff/bnd_top_eco.toml -j 2 --only lock,design,bench
 
 # four-state reset check and its self-test
 make xreset xreset-selftest

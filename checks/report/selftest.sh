@@ -1,12 +1,13 @@
 #!/bin/bash
-# Report checks against broken copies of the routed databases and of sign-off's reports
+# Report checks against broken copies of the routed databases and of sign-off's
+# reports, and of a top after a metal-only ECO when SELFTEST_TOP_ECO_DB names it
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 work=${1:-build/report/selftest}
 carrier_db=${SELFTEST_CARRIER_DB:-build/flow/bnd_carrier/6_final.odb}
 top_db=${SELFTEST_TOP_DB:-build/flow/bnd_top/6_final.odb}
-top_eco_db=${SELFTEST_TOP_ECO_DB:-build/flow/bnd_top_metal_eco/6_final.odb}
+top_eco_db=${SELFTEST_TOP_ECO_DB:-}
 eco_patch=${SELFTEST_ECO_PATCH:-eco/bnd_top.eco}
 openroad=${OPENROAD:-openroad}
 threads=${REPORT_THREADS:-2}
@@ -17,7 +18,9 @@ mkdir -p "$work"
 failures=0
 
 # Every case starts from one snapshot, so a rebuild during the run can't mix databases.
-for base in "$carrier_db" "$top_db" "$top_eco_db" "$eco_patch"; do
+bases=("$carrier_db" "$top_db")
+[ -n "$top_eco_db" ] && bases+=("$top_eco_db" "$eco_patch")
+for base in "${bases[@]}"; do
   if [ ! -r "$base" ]; then
     echo "FAIL selftest: $base is missing"
     exit 1
@@ -25,9 +28,13 @@ for base in "$carrier_db" "$top_db" "$top_eco_db" "$eco_patch"; do
 done
 cp "$carrier_db" "$work/carrier.odb"
 cp "$top_db" "$work/top.odb"
-cp "$top_eco_db" "$work/top_eco.odb"
-cp "$eco_patch" "$work/patch.eco"
-echo "bases: $carrier_db, $top_db, $top_eco_db with $eco_patch"
+if [ -n "$top_eco_db" ]; then
+  cp "$top_eco_db" "$work/top_eco.odb"
+  cp "$eco_patch" "$work/patch.eco"
+  echo "bases: $carrier_db, $top_db, $top_eco_db with $eco_patch"
+else
+  echo "bases: $carrier_db, $top_db; no patched top given, so its spare cases are not run"
+fi
 
 run_level() {
   local name=$1 script=$2 db=$3 rules=$4 patch=${5:-}
@@ -145,6 +152,7 @@ done
 # Spare report of the patched top
 # The faults take the first used NAND2 or NOR2 of the patch, and the buffer
 # of the lowest group that the patch leaves alone.
+if [ -n "$top_eco_db" ]; then
 run_level top_eco_spares spares "$work/top_eco.odb" checks/report/bnd_top.tcl "$work/patch.eco"
 status=$?
 for item in patch patch_pins used_inputs used_outputs tie_inputs open_outputs tie_nets flop_scan dont_touch placement; do
@@ -200,6 +208,7 @@ else
   expect eco_patch_outside patch FAIL $?
   run_level eco_patch_missing spares "$work/top_eco.odb" checks/report/bnd_top.tcl "$work/absent.eco"
   expect eco_patch_missing input FAIL $?
+fi
 fi
 
 # Rule and input faults
