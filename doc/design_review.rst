@@ -121,8 +121,8 @@ First review
        SRAM inputs), top 22,015. First routed partition: 21,505 cells with
        881 shift hold buffers at ``CLASSES`` 8. At 7 the routed partition
        has 20,894 cells (about 20,250 projected at 6), so ``CLASSES`` is 7.
-       The top's own plan is now given by unit in the specification
-       (Sizing), from its routed database
+       The top's own cells, well over its estimate of 16,000, are counted
+       by unit in the specification (Sizing), from its routed database
 
 Second review
 =============

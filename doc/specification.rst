@@ -809,12 +809,12 @@ tree. The first routed one had 21,505, since the stitched scan chains brought
 With seven, the routed partition has 20,894 cells, against about 20,250
 projected for six, so seven comes nearest the planned 21,000.
 
-The top's own logic was planned at about 16,000 placed cells, one estimate
-from the requirements (Size) with no split by unit. The routed top has 23,723,
-counted as sign-off counts placed cells: every instance except the four
-partitions, the three SRAMs, taps and fill, with tie cells included. The table
-below is the plan by unit, taken from the routed database of the clean build
-of c8392c1 (flow of 2af13ba) and from its synthesized netlist. Instance names
+The requirements estimate the top's own logic at about 16,000 placed cells,
+with no split by unit. The routed top has 23,723, counted as sign-off counts
+placed cells: every instance except the four partitions, the three SRAMs, taps
+and fill, with tie cells included. The table below counts them by unit, from
+the routed database of the clean build of c8392c1 (flow of 2af13ba) and from
+its synthesized netlist. Instance names
 keep the RTL hierarchy, so each cell belongs to the unit it sits in. Hold and
 repair buffers that the flow places at the top of the hierarchy are counted
 with the unit whose input they hold or whose output they drive, and the hold
@@ -919,8 +919,8 @@ Of the hold buffers, 952 sit on input ports, four or five for each bit of
 ``ahb_hwdata``. The ports' minimum input delay is 0 at the registers' mean clock
 arrival, so at FF each such path must cover with buffers how late its register
 is clocked against that arrival, late derate included, the 8 ps uncertainty
-and the hold time. The top's own logic is therefore planned at about 23,700
-cells.
+and the hold time. In all, the top's own logic measures about 23,700
+placed cells, well over the estimate of 16,000.
 
 RTL freeze
 ----------

@@ -4,8 +4,11 @@ Celestine-BND is the four-carrier hash-and-weight bonding distributor of a
 microwave backhaul modem. It takes one 128-bit AXI4-Stream from the Ethernet
 switch, hashes each packet's flow key to one of 2,048 buckets, and sends the
 packet to the radio carrier that owns the bucket. Each carrier has its own
-queue, deficit round-robin scheduler and 32-bit credit-controlled egress. When
-the modem's adaptive-modulation controller sends new capacity weights, a
+queue, deficit round-robin scheduler and 32-bit credit-controlled egress. A
+carrier has 7 traffic classes, one fewer than the 8 planned and within the
+accepted range of 4 to 8, because 7 brings the partition nearest its estimate
+of about 21,000 placed cells. By default priorities 0 and 1 share a class.
+When the modem's adaptive-modulation controller sends new capacity weights, a
 rebuild engine moves as few buckets as it can, and packets of moved buckets
 wait in a park buffer until the old carrier has sent everything ahead of them,
 so no flow is reordered. The block is closed on ASAP7 at 900 MHz as a top level
@@ -115,7 +118,7 @@ macros' typical-only views is an estimate.
 | Padding on qualifying cells | every one | 7,546, none crowded | 7,609, none crowded | `make manufacturability` |
 | SLVT share | at most 35% | 15.2% | 15.8% | `make shares` |
 | Utilization | partition 52% at the start | 55.4% | 74.7% | `signoff run` (placement) |
-| Placed cells | about 21,000 / 23,700 | 21,191 | 24,925 | `signoff run` (placement) |
+| Placed cells | about 21,000 partition, about 16,000 top | 21,191 | 24,925, missed by 56% | `signoff run` (placement) |
 | Scan chains | stitched, every chain shifts | 4 chains, pass | 20 chains, pass, the new register on chain 2 | `make scansim`, `make scansim-eco` |
 | No unknown control output after reset | none | none (RTL and netlist) | none (RTL and netlist) | `make xreset`, `make xreset-netlist-eco` |
 | Ingress throughput (workload) | at least 127 bits/cycle | | 128.00 | bench `workload` |
@@ -128,6 +131,13 @@ macros' typical-only views is an estimate.
 | Power (workload) | | 31.2 mW | 151.2 mW | `signoff run` (power) |
 | Wire length | | 162,879 um | 292,946 um (292,571) | `signoff run` (routing) |
 | Die | 1.6 times taller than wide | 180.36 x 99.12 um | 259.2 x 414.72 um | floorplan, frozen |
+
+The top misses its size estimate because the rebuild engine and the ingress
+buffer came out far larger than the estimate allowed, and because the flow
+adds hold buffers, most of them on the input ports. The walk works on a whole row of 16
+entries at once, and the ingress buffer keeps its beats in flops. The top's
+cells are counted by unit in *Celestine-BND bonding distributor*, section
+Sizing.
 
 The surviving mutants were read against the specification and the RTL, not
 simulated. By that reading they change nothing that the ports or the macro
