@@ -50,9 +50,9 @@ First review
        it without ``tlast`` fuses the next frame onto it.
      - serious
      - On timeout the partition drops the packets ahead of the marker and
-       the rest of the started one, closes the frame at the next credit with
-       a last beat with ``eg_tkeep`` = 0 and ``eg_tuser`` = 1, counts and
-       answers.
+       the rest of the started one, closes the frame with a last beat with
+       ``eg_tkeep`` = 0 and ``eg_tuser`` = 1 as soon as a credit is free,
+       counts and answers.
      - bench ``timeout``; Murphi ``drain_move``
    * - R4
      - The 64-byte workload never has a key ending in beat 5, and a refill

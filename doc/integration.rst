@@ -130,6 +130,7 @@ Clocks
 west edge. ``hclk`` is the AHB clock, 400 MHz (2.5 ns), asynchronous to
 ``clk``, and enters at the west end of the north edge. Both run at 100 MHz in
 scan shift. Uncertainty is 33 ps for setup and 8 ps for hold on both.
+``hclk`` may stop between accesses. The ``clk`` domain is not affected.
 
 The constraints hold each crossing between the two clocks (the AHB bridge's
 request and acknowledge, its held address and data, the read data and the
@@ -322,10 +323,14 @@ Transmit chains
    frame whose last beat has ``egN_tuser`` = 1.
 
 Credit limit
-   ``CREDIT_LIMIT`` (default 16) must cover the beats that the credit loop
-   holds, that is its round trip in ``clk`` cycles. In the sign-off testbench
-   runs on the |run|, a 24-cycle loop gave 19.2 bits a cycle with the default
-   and 32 with a limit of 32.
+   ``CREDIT_LIMIT`` (default 16) must be at least the credit round trip plus
+   six for 32 bits a cycle, as *Celestine-BND bonding distributor* derives it
+   in section "Credits". At the block's pins the round trip is two cycles
+   longer than the chain's loop, counted from the cycle in which a beat is on
+   ``egN_tdata`` to the cycle of its ``egN_credit`` pulse. The testbench's
+   24-cycle loop is counted that way, so its round trip is 26 cycles. In the
+   sign-off testbench runs on the |run|, it gave 19.2 bits a cycle with the
+   default limit and 32 with a limit of 32.
 
 Hash seed
    A write to ``HASH_SEED`` pauses ingress until every carrier has sent what

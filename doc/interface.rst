@@ -264,8 +264,9 @@ Egress
 There is no ``tready``. The partition sends a beat only while its beats in
 flight are below ``CREDIT_LIMIT``. The transmit chain returns one
 ``egN_credit`` pulse for each beat it has taken. A frame ends with
-``egN_tlast``; an aborted frame ends with one beat that has ``egN_tlast`` = 1,
-``egN_tuser`` = 1 and ``egN_tkeep`` = 0, and nothing is appended to it.
+``egN_tlast``. An aborted frame ends with one beat that has ``egN_tlast`` = 1,
+``egN_tuser`` = 1 and ``egN_tkeep`` = 0, sent as soon as a credit is free, and
+nothing is appended to it.
 
 Weights
 -------
@@ -526,7 +527,7 @@ Top registers
      - ``STATUS``
      - RO, bits 4 and 8 W1C
      - 0
-     - 3:0 sequencer state (``INIT_WALK`` 0, ``RUN`` 1, ``APPORTION`` 2, ``WALK_PAUSE`` 3, ``WALK`` 4, ``PARK`` 5, ``DRAIN_PAUSE`` 6, ``DRAIN`` 7, ``SEED_PAUSE`` 8, ``SEED_WAIT`` 9); 4 ``ZERO_WEIGHTS`` (sticky); 5 ``WEIGHTS_PENDING``; 6 ``SEED_PENDING``; 7 ``PARK_ACTIVE``; 8 ``DRAIN_DROPPED`` (sticky)
+     - 3:0 sequencer state (``INIT_WALK`` 0, ``RUN`` 1, ``APPORTION`` 2, ``WALK_PAUSE`` 3, ``WALK`` 4, ``PARK`` 5, ``DRAIN_PAUSE`` 6, ``DRAIN`` 7, ``SEED_PAUSE`` 8, ``SEED_WAIT`` 9); 4 ``ZERO_WEIGHTS`` (sticky); 5 ``WEIGHTS_PENDING``; 6 ``SEED_PENDING``; 7 ``PARK_ACTIVE``, set exactly in ``PARK``, ``DRAIN_PAUSE`` and ``DRAIN``; 8 ``DRAIN_DROPPED`` (sticky)
    * - 0x008
      - ``HASH_SEED``
      - RW
@@ -541,7 +542,7 @@ Top registers
      - ``EPOCH_TIMEOUT``
      - RW
      - 6,000
-     - bits 19:0, cycles; a write also writes every partition's ``EPOCH_TIMEOUT``
+     - bits 19:0, drain timeout in cycles; a write also writes every partition's ``EPOCH_TIMEOUT`` (the marker timeout)
    * - 0x014
      - ``WEIGHT01``
      - RO
@@ -576,12 +577,12 @@ Top registers
      - ``RX_MALFORMED``
      - counter
      - 0
-     - packets dropped for framing or length
+     - packets dropped for framing or length, counted when the fault is found, which can be before the packet's last beat
    * - 0x048
      - ``PARKED``
      - counter
      - 0
-     - packets written to the park buffer
+     - packets written to the park buffer, counted when a packet's last line is written
    * - 0x04C
      - ``PARK_DROPS``
      - counter
@@ -609,6 +610,10 @@ of a parked packet dropped by the drain timeout, and only a write of 1 to bit
 drain-timeout loss without reading and comparing the counter. A clearing
 write takes effect on the write edge of the access, the second of its four
 ``clk`` edges in ``bnd_regs``.
+
+``ZERO_WEIGHTS`` is set on the edge that takes the all-zero set, two edges
+before ``WEIGHT_ZERO_SETS`` counts it. A clearing write acts on the third of
+the access's four ``clk`` edges, and a set taken on that edge wins.
 
 Carrier registers
 -----------------

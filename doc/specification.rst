@@ -191,10 +191,12 @@ of a core reset through a ``sync_cell`` on the core's reset state.
 
 A core reset alone clears queues, the park buffer, the table (back to equal
 weights) and every counter in the ``clk`` domain, and aborts nothing on the AHB
-side but the access in progress, which ends with ERROR. Packets inside the
-block are lost. The integration notes require the controller to resend its
-weights when ``wt_ready`` rises, and ``rst_n`` to clear the transmit chains'
-input stages, since beats in flight are forgotten by the credit counters.
+side but the access in progress, which ends with ERROR. An access that the core
+finished before its reset acted can still be answered OKAY. The reset then
+returns what it wrote to the reset value. Packets inside the block are lost.
+The integration notes require the controller to resend its weights when
+``wt_ready`` rises, and ``rst_n`` to clear the transmit chains' input stages,
+since beats in flight are forgotten by the credit counters.
 
 An AHB reset alone clears the slave and its request flag. An access in progress
 is lost; the master is expected to be in reset with it. The core half finishes
@@ -281,7 +283,8 @@ bytes that ``in_tkeep`` disables, are not key bytes.
 The class is the tag's PCP, else the IPv4 precedence (TOS bits 7:5) or the
 IPv6 traffic class bits 7:5 (bits 3:1 of byte L3), else 0. It indexes the ``CLASS_MAP`` register,
 which gives the carrier class (a value of ``CLASSES`` or more is taken as
-``CLASSES`` - 1).
+``CLASSES`` - 1). A packet takes its class from ``CLASS_MAP`` as it stands when
+its key-end beat is parsed.
 
 Framing
 ~~~~~~~
@@ -412,9 +415,10 @@ Rebuild steps
    Lookups restart only once the last row's new entries sit in the write
    register, four edges after the last read. ``in_tready`` rises while row 127
    is in the last compute stage, so the earliest lookup reads on the edge that
-   writes row 127, and ``park_active`` is set on that edge. A lookup whose row is written on
-   the edge that captures its read address gets the old word from the macro,
-   so the lookup path takes the write register's word instead (the forward).
+   writes row 127. When buckets moved, ``park_active`` is set on that edge. A
+   lookup whose row is written on the edge that captures its read address
+   gets the old word from the macro, so the lookup path takes the write
+   register's word instead (the forward).
    This one-cycle loop through the macro's read data cannot be split. With
    the restart at that point no lookup can need an entry that does not exist
    yet. Restarting right after the last read, as first planned, would let a
@@ -435,8 +439,8 @@ Rebuild steps
    lookup pipeline are empty. Dispatch then empties the park buffer in order to
    the packets' new carriers, starting each packet only when its partition's
    ``wr_room`` bit for its class is set, so the drain never causes a tail drop.
-   If room does not come within ``EPOCH_TIMEOUT`` cycles, that packet is
-   dropped and counted, and every later parked packet for the same carrier is
+   If room does not come within the top's ``EPOCH_TIMEOUT`` cycles, that
+   packet is dropped and counted, and every later parked packet for the same carrier is
    dropped in this drain without waiting again. The timeout of a parked
    packet counts from the read of its header line. ``wr_room`` is registered
    once more in the top, and after starting a parked packet to a partition the
@@ -462,7 +466,8 @@ two cycles later because consecutive data lines alternate between the macros.
 A first beat needs two free lines (header and data).
 A packet that does not fit is dropped at the park tail (the write pointer
 returns to its header) and counted, so ingress never waits on the park buffer.
-A malformed packet is discarded the same way.
+A malformed packet is discarded the same way and counts in neither
+``PARKED`` nor ``PARK_DROPS``.
 
 Marker timeout
 --------------
@@ -470,9 +475,9 @@ Marker timeout
 A marked partition that has not answered within ``EPOCH_TIMEOUT`` cycles
 (register in each partition, written together with the top's) flushes: it
 drops every packet queued ahead of the marker, including the rest of one it
-has started, counts them in ``TIMEOUT_DROPS``, and answers. A started frame is
-closed at the next credit by one last beat with ``eg_tkeep`` = 0 and
-``eg_tuser`` = 1, and nothing is appended to it.
+has started, counts them in ``TIMEOUT_DROPS``, and answers. A started frame
+is closed by one last beat with ``eg_tkeep`` = 0 and ``eg_tuser`` = 1, sent as
+soon as a credit is free, and nothing is appended to it.
 
 Hash seed changes
 -----------------
@@ -642,8 +647,21 @@ Credits
 Each partition counts the beats in flight: sent and not yet returned by an
 ``eg_credit`` pulse, never below zero. It may send a beat while that count is
 below ``CREDIT_LIMIT`` (default 16), so a larger limit takes effect at once. A
-credit returned in the cycle of a send leaves the count unchanged. A 24-cycle
-credit loop needs a limit of at least 24 for full rate.
+credit returned in the cycle of a send leaves the count unchanged.
+
+The credit round trip is the number of cycles from the edge that sends a beat
+to the first edge that can send a beat on its returned credit. The egress
+outputs are registers, and a credit pulse is counted on the edge that ends its
+cycle, so a chain that returns the pulse *D* cycles after the cycle in which
+the beat is on ``eg_tdata`` gives a round trip of *D* + 2. With a round trip
+of *R* and a beat sent on every edge, the count seen by each send holds the
+beats of the last *R* - 1 edges. A limit of *R* therefore keeps one packet at
+full rate, but a grant needs free credits for up to six beats left plus one,
+which is a limit of *R* + 6. With less, the next packet is granted with fewer
+beats left, and its first beat can come after a gap. So 32 bits a cycle need
+a ``CREDIT_LIMIT`` of at least the round trip plus six. For example, a chain
+that returns each credit pulse 24 cycles after its beat gives a round trip of
+26 cycles and needs a limit of at least 32.
 
 Epoch tracker
 ~~~~~~~~~~~~~
@@ -660,13 +678,14 @@ of each class, ignoring credits and deficits, and the egress discards them one
 line per cycle and returns their blocks; the frame on the wire is closed as
 described above. These grants read the store like any other and leave the deficits
 unchanged. The abort beat uses one credit. ``ep_done`` may come before the
-abort beat, which still leaves ahead of any later frame, and normal grants wait
-until the discards and the abort beat are done.
+abort beat, which still leaves ahead of any later frame.
 
 During a flush the pointer stays on a class until the cycle after that class's
 last discard grant, and passes every class without a noted packet left in one
-cycle. When the flush has ended, the classes are visited as usual from where
-the pointer stands. A class whose head a flush discarded keeps its deficit. If
+cycle. For the pointer, the flush ends with the last discard in the egress,
+and the classes are then visited as usual from where the pointer stands. A
+class that the pointer reaches while the abort beat is still owed waits for it
+and grants after it. A class whose head a flush discarded keeps its deficit. If
 it was not credited on an open visit (its last visit ended with a head that
 did not fit), its next visit adds the quantum in the cycle the pointer arrives
 and grants two cycles later, even when the kept deficit already covers the new
