@@ -274,11 +274,21 @@ arrival, and an output may change from it on.
      - ``hclk``
      - 1.25 ns
      - 1.25 ns
-   * - scan
-     - ``scan_in``, ``scan_out`` (``scan_en`` and ``test_mode`` in ``shift``)
+   * - scan data
+     - ``scan_in``, ``scan_out``
      - ``hclk`` for chain 3, ``clk`` for the others
      - 500 ps, no data
      - 3 ns
+   * - scan enable
+     - ``scan_en``
+     - ``clk``, and ``hclk`` for chain 3
+     - held at 0
+     - 3 ns, as data
+   * - test mode
+     - ``test_mode``
+     - none
+     - held at 0
+     - 3 ns, no timed path
    * - resets
      - ``rst_n``, ``hrst_n``
      - none
@@ -456,10 +466,11 @@ odd length (here the first three of each partition) returns its input
 inverted.
 
 ``test_mode`` drives no logic in this netlist. It is buffered at the top and
-wired to the partitions' ``test_mode`` pins, which have no load there, and the
-constraints hold it at 0 in ``func`` and 1 in ``shift``. A capture cycle
-(``scan_en`` low) is therefore a functional cycle, which the ``func``
-constraints cover. Shift is the only test mode timed on its own.
+wired to the partitions' ``test_mode`` pins, which have no load there. A
+capture cycle (``scan_en`` low) is therefore a functional cycle, which the
+``func`` constraints cover. Shift is the only test mode timed on its own.
+There ``scan_en`` is timed as data from its pin to every scan flop's SE pin and
+every clock gate's test enable, within its budget under Port budgets.
 
 The scan shift simulation (``make scansim``) loads every flop of the final
 netlists with a random state, shifts a pattern through all chains at once
@@ -598,9 +609,7 @@ size and checksum and the build it was taken from. Each partition instance
 takes the partition's SPEF under its own path
 (``read_spef -path u_carrier0``). Shift must be timed on the netlists with
 ``bnd_top_shift.sdc``, because the partition's Liberty views are ``func``
-only. OpenSTA drops the clock arc of the kit's clock gate while its test
-enable is 1, so in shift the gates must be timed open (test enable at 0, enable
-check off), as the project's flat timing does.
+only.
 
 Timing model against flat timing
 ================================

@@ -223,17 +223,17 @@ takes the stated delay of each cycle, each way.
    * - ``scan_en``
      - in
      - 1
-     -
+     - ``clk``, ``hclk``
      - north
      - 3 ns in ``shift``
-     - scan shift enable, also the clock gates' test enable
+     - scan shift enable, also the clock gates' test enable; timed as data in ``shift`` against ``clk``, and against ``hclk`` for the ``hclk`` chain
    * - ``test_mode``
      - in
      - 1
      -
      - north
      - 3 ns in ``shift``
-     - test mode
+     - test mode; drives no logic, so it has no timed path
    * - ``scan_in``
      - in
      - 20
@@ -311,11 +311,16 @@ Partition ports
      - 1
      - west
      - synchronous reset, active low, registered in the top
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
      - west
-     - test controls
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - test mode; drives no logic, so it has no timed path
    * - ``scan_in``
      - in
      - 4
@@ -482,6 +487,12 @@ the maximum and FF for the minimum). The top must stay within them.
      - 4,000 ps
      - 0
      - as ``scan_in``
+   * - ``scan_en``
+     - shift
+     - 4,000 ps
+     - 0
+     - 3,000 ps at the top's pins and 1,000 ps for the top's tree, timed as
+       data to every SE pin and clock-gate test enable (held at 0 in ``func``)
 
 The scan ports carry data only in shift, but they stay timed in the
 functional mode too, so that no path is left untimed. There the top's budget
@@ -495,11 +506,9 @@ has only about 180 ps left after the top's 900 ps.
 Registers
 =========
 
-The map below is release 1.3's. It differs from release 1.2's in two fields
-of the top registers, the version in ``ID`` and ``STATUS.DRAIN_DROPPED``, and
-release 1.3 makes that change by a metal-only ECO on release 1.2's top
-(*Celestine-BND bonding distributor*, section "Release 1.3 change").
-Release 1.2 reads 0x424E_4401 from ``ID`` and 0 from ``STATUS`` bit 8.
+The map below is version 2 (``ID`` bits 7:0). Version 1 (release 1.2,
+``ID`` 0x424E_4401) has no ``STATUS.DRAIN_DROPPED``, and its ``STATUS`` bit 8
+reads 0.
 
 Addresses are byte offsets on the AHB port. Top registers sit at 0x000 to
 0x0FF and carrier *N*'s at 0x400 + 0x100 N, reached over its ``rg_`` bus with

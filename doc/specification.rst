@@ -121,7 +121,9 @@ Clocks, modes and resets
      - AHB slave and its half of the bridge
 
 Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes.
-In ``func`` both ``test_mode`` and ``scan_en`` are 0, in ``shift`` both are 1.
+In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
+while the chains shift. ``scan_en`` changes between shift and capture, so
+``shift`` times it as data rather than holding it at a constant.
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV and at FF. The macros
 have only a typical Liberty view, so their delays are derated by 10% and every
 figure that rests on them is an estimate. The partition has only ``clk``.
@@ -673,10 +675,18 @@ last beat; with none queued it is answered on the next cycle. Only one marker
 is outstanding at a time. While it is outstanding the scheduler serves only
 the classes that still hold packets ahead of it, so those packets stay at the
 front of the egress and a timeout never has to discard a noted packet queued
-behind a later one. Skipped classes keep their deficits. On a timeout the scheduler grants the noted packets
-of each class, ignoring credits and deficits, and the egress discards them one
-line per cycle and returns their blocks; the frame on the wire is closed as
-described above. These grants read the store like any other and leave the deficits
+behind a later one.
+
+A class that the pointer passes while a marker is outstanding or a flush runs
+keeps its deficit, and a visit that was open stays open. When the pointer
+returns, the visit goes on while the head fits. A head that does not fit ends
+the visit, and a new visit starts at once with the quantum, so a class that a
+marker cuts short in mid-visit loses no round.
+
+On a timeout the scheduler grants the noted packets of each class, ignoring
+credits and deficits, and the egress discards them one line per cycle and
+returns their blocks. The frame on the wire is closed as described above.
+These grants read the store like any other and leave the deficits
 unchanged. The abort beat uses one credit. ``ep_done`` may come before the
 abort beat, which still leaves ahead of any later frame.
 
@@ -685,17 +695,19 @@ last discard grant, and passes every class without a noted packet left in one
 cycle. For the pointer, the flush ends with the last discard in the egress,
 and the classes are then visited as usual from where the pointer stands. A
 class that the pointer reaches while the abort beat is still owed waits for it
-and grants after it. A class whose head a flush discarded keeps its deficit. If
-it was not credited on an open visit (its last visit ended with a head that
-did not fit), its next visit adds the quantum in the cycle the pointer arrives
-and grants two cycles later, even when the kept deficit already covers the new
-head. A class credited on a visit that the flush interrupted can grant in the
-cycle the pointer arrives. For example, if the last discard grant of a flush
-takes the head of class 2 in cycle *T* and only class 2 still holds packets,
-the pointer is at class 2 in cycles *T* + 1 + 7\ *n* (``CLASSES`` = 7). An
-uncredited class 2 takes its quantum in the first of these cycles after the
-flush has ended, and its next packet, if it fits, is granted in cycle
-*T* + 3 + 7\ *n* unless the grant rule holds it back.
+and grants after it. A class whose head a flush discarded keeps its deficit.
+If its visit is still open and the new head fits the kept deficit, it can
+grant in the cycle the pointer arrives. If the head does not fit, or the class
+had no open visit (its last visit ended with a head that did not fit), it
+takes the quantum in that cycle and grants two cycles later. Without an open visit
+it takes the quantum even when the kept deficit already covers the new head.
+For example, if the last discard grant of a flush takes the head of class 2
+in cycle *T* and only class 2 still holds packets, the pointer is at class 2
+in cycles *T* + 1 + 7\ *n* (``CLASSES`` = 7). In the first of these cycles
+after the flush has ended, an open visit whose next packet fits grants that
+packet at once. Otherwise class 2 takes its quantum in that cycle, and its
+next packet, if it then fits, is granted in cycle *T* + 3 + 7\ *n*. The grant
+rule can hold back either grant.
 
 Floorplan
 =========
@@ -944,13 +956,12 @@ placed cells, well over the estimate of 16,000.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c8392c1, the last commit that changed ``rtl/``
-(``CLASSES`` 7, and the AHB bridge's state registers kept in their written
-encoding). The outline is frozen with it: a partition core of
-176.04 x 94.77 um (die 180.36 x 99.12 um, 52% of the synthesized cells and
-macros over the core) and a die of 259.2 x 414.72 um (107,495 um2), 1.6 times
-taller than wide, holding the column of four partitions with 4.56 um
-channels.
+The RTL was frozen for layout at commit c8392c1 (``CLASSES`` 7, and the AHB
+bridge's state registers kept in their written encoding). The outline was
+frozen with it: a partition core of 176.04 x 94.77 um (die 180.36 x 99.12 um,
+52% of the synthesized cells and macros over the core) and a die of
+259.2 x 414.72 um (107,495 um2), 1.6 times taller than wide, holding the
+column of four partitions with 4.56 um channels.
 
 ECO readiness
 =============
@@ -1101,17 +1112,18 @@ minutes for the partition at four threads.
 Release 1.3 change
 ------------------
 
-Release 1.3 is release 1.2 with two changes to the top's registers, made as
-a metal-only ECO on release 1.2's top after its base layers are frozen. The
-partitions, the top's base layers, placement, pins and outline stay exactly as
-released. ``ID`` reads version 2 (0x424E_4402), and ``STATUS`` bit 8 is the
-sticky ``DRAIN_DROPPED`` (*Celestine-BND interface*, section "Registers"). ``rtl/``
-and ``tb/`` keep release 1.2's sources, so ``make`` rebuilds release 1.2's
-layout from the same commit, and ``eco/rtl.patch`` carries the change of
-``bnd_regs`` and of the testbench.
+Release 1.3 changes two of the top's registers. ``ID`` reads version 2
+(0x424E_4402), and ``STATUS`` bit 8 is the sticky ``DRAIN_DROPPED``
+(*Celestine-BND interface*, section "Registers"). ``rtl/`` and the testbench
+carry both, with ``DRAIN_DROPPED`` as an ordinary register of ``bnd_regs``, so
+a layout built from ``rtl/`` has them in its base netlist.
 
-The new register is a spare flop. It has no reset pin and only ``QN``, so it
-stores the bit itself and the core reset is a term of its ``D``:
+Release 1.3's top was made from release 1.2's as a metal-only ECO after the
+base layers were frozen, so its partitions, base layers, placement, pins and
+outline are exactly release 1.2's. ``eco/rtl.patch`` and ``eco/bnd_top.eco``
+hold that change as it was made on release 1.2's sources and final netlist.
+On that top the new register is a spare flop. It has no reset pin and only
+``QN``, so it stores the bit itself and the core reset is a term of its ``D``:
 
 .. code-block:: text
 
@@ -1165,9 +1177,7 @@ access that the master did not make, or performing one that it was told had
 failed. Core-side registers are in ``bnd_regs``; carrier registers are reached
 over each partition's ``rg_`` bus. Every register is 32 bits and every counter
 wraps. Counter events are registered once before the counter, so a counter
-moves one cycle after its event. ``STATUS.DRAIN_DROPPED`` (release 1.3) is set
-on the same edge as ``DRAIN_DROPS`` would count a drain-timeout drop, and a drop
-wins over a clearing write in the same cycle.
+moves one cycle after its event.
 
 An access takes four ``clk`` edges in ``bnd_regs``: decode, the write (and
 ``rg_sel``), and the answer, which samples ``rg_rdata`` one edge later than
