@@ -50,9 +50,9 @@ First review
        it without ``tlast`` fuses the next frame onto it.
      - serious
      - On timeout the partition drops the packets ahead of the marker and
-       the rest of the started one, closes the frame at the next credit with
-       a last beat with ``eg_tkeep`` = 0 and ``eg_tuser`` = 1, counts and
-       answers.
+       the rest of the started one, closes the frame with a last beat with
+       ``eg_tkeep`` = 0 and ``eg_tuser`` = 1 as soon as a credit is free,
+       counts and answers.
      - bench ``timeout``; Murphi ``drain_move``
    * - R4
      - The 64-byte workload never has a key ending in beat 5, and a refill
@@ -121,8 +121,8 @@ First review
        SRAM inputs), top 22,015. First routed partition: 21,505 cells with
        881 shift hold buffers at ``CLASSES`` 8. At 7 the routed partition
        has 20,894 cells (about 20,250 projected at 6), so ``CLASSES`` is 7.
-       The top's own plan is now given by unit in the specification
-       (Sizing), from its routed database
+       The top's own cells, well over its estimate of 16,000, are counted
+       by unit in the specification (Sizing), from its routed database
 
 Second review
 =============

@@ -130,6 +130,7 @@ Clocks
 west edge. ``hclk`` is the AHB clock, 400 MHz (2.5 ns), asynchronous to
 ``clk``, and enters at the west end of the north edge. Both run at 100 MHz in
 scan shift. Uncertainty is 33 ps for setup and 8 ps for hold on both.
+``hclk`` may stop between accesses. The ``clk`` domain is not affected.
 
 The constraints hold each crossing between the two clocks (the AHB bridge's
 request and acknowledge, its held address and data, the read data and the
@@ -273,11 +274,21 @@ arrival, and an output may change from it on.
      - ``hclk``
      - 1.25 ns
      - 1.25 ns
-   * - scan
-     - ``scan_in``, ``scan_out`` (``scan_en`` and ``test_mode`` in ``shift``)
+   * - scan data
+     - ``scan_in``, ``scan_out``
      - ``hclk`` for chain 3, ``clk`` for the others
      - 500 ps, no data
      - 3 ns
+   * - scan enable
+     - ``scan_en``
+     - ``clk``, and ``hclk`` for chain 3
+     - held at 0
+     - 3 ns, as data
+   * - test mode
+     - ``test_mode``
+     - none
+     - held at 0
+     - 3 ns, no timed path
    * - resets
      - ``rst_n``, ``hrst_n``
      - none
@@ -322,10 +333,14 @@ Transmit chains
    frame whose last beat has ``egN_tuser`` = 1.
 
 Credit limit
-   ``CREDIT_LIMIT`` (default 16) must cover the beats that the credit loop
-   holds, that is its round trip in ``clk`` cycles. In the sign-off testbench
-   runs on the |run|, a 24-cycle loop gave 19.2 bits a cycle with the default
-   and 32 with a limit of 32.
+   ``CREDIT_LIMIT`` (default 16) must be at least the credit round trip plus
+   six for 32 bits a cycle, as *Celestine-BND bonding distributor* derives it
+   in section "Credits". At the block's pins the round trip is two cycles
+   longer than the chain's loop, counted from the cycle in which a beat is on
+   ``egN_tdata`` to the cycle of its ``egN_credit`` pulse. The testbench's
+   24-cycle loop is counted that way, so its round trip is 26 cycles. In the
+   sign-off testbench runs on the |run|, it gave 19.2 bits a cycle with the
+   default limit and 32 with a limit of 32.
 
 Hash seed
    A write to ``HASH_SEED`` pauses ingress until every carrier has sent what
@@ -451,10 +466,11 @@ odd length (here the first three of each partition) returns its input
 inverted.
 
 ``test_mode`` drives no logic in this netlist. It is buffered at the top and
-wired to the partitions' ``test_mode`` pins, which have no load there, and the
-constraints hold it at 0 in ``func`` and 1 in ``shift``. A capture cycle
-(``scan_en`` low) is therefore a functional cycle, which the ``func``
-constraints cover. Shift is the only test mode timed on its own.
+wired to the partitions' ``test_mode`` pins, which have no load there. A
+capture cycle (``scan_en`` low) is therefore a functional cycle, which the
+``func`` constraints cover. Shift is the only test mode timed on its own.
+There ``scan_en`` is timed as data from its pin to every scan flop's SE pin and
+every clock gate's test enable, within its budget under Port budgets.
 
 The scan shift simulation (``make scansim``) loads every flop of the final
 netlists with a random state, shifts a pattern through all chains at once
@@ -593,9 +609,7 @@ size and checksum and the build it was taken from. Each partition instance
 takes the partition's SPEF under its own path
 (``read_spef -path u_carrier0``). Shift must be timed on the netlists with
 ``bnd_top_shift.sdc``, because the partition's Liberty views are ``func``
-only. OpenSTA drops the clock arc of the kit's clock gate while its test
-enable is 1, so in shift the gates must be timed open (test enable at 0, enable
-check off), as the project's flat timing does.
+only.
 
 Timing model against flat timing
 ================================

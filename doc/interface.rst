@@ -223,17 +223,17 @@ takes the stated delay of each cycle, each way.
    * - ``scan_en``
      - in
      - 1
-     -
+     - ``clk``, ``hclk``
      - north
      - 3 ns in ``shift``
-     - scan shift enable, also the clock gates' test enable
+     - scan shift enable, also the clock gates' test enable; timed as data in ``shift`` against ``clk``, and against ``hclk`` for the ``hclk`` chain
    * - ``test_mode``
      - in
      - 1
      -
      - north
      - 3 ns in ``shift``
-     - test mode
+     - test mode; drives no logic, so it has no timed path
    * - ``scan_in``
      - in
      - 20
@@ -264,8 +264,9 @@ Egress
 There is no ``tready``. The partition sends a beat only while its beats in
 flight are below ``CREDIT_LIMIT``. The transmit chain returns one
 ``egN_credit`` pulse for each beat it has taken. A frame ends with
-``egN_tlast``; an aborted frame ends with one beat that has ``egN_tlast`` = 1,
-``egN_tuser`` = 1 and ``egN_tkeep`` = 0, and nothing is appended to it.
+``egN_tlast``. An aborted frame ends with one beat that has ``egN_tlast`` = 1,
+``egN_tuser`` = 1 and ``egN_tkeep`` = 0, sent as soon as a credit is free, and
+nothing is appended to it.
 
 Weights
 -------
@@ -310,11 +311,16 @@ Partition ports
      - 1
      - west
      - synchronous reset, active low, registered in the top
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
      - west
-     - test controls
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - test mode; drives no logic, so it has no timed path
    * - ``scan_in``
      - in
      - 4
@@ -481,6 +487,12 @@ the maximum and FF for the minimum). The top must stay within them.
      - 4,000 ps
      - 0
      - as ``scan_in``
+   * - ``scan_en``
+     - shift
+     - 4,000 ps
+     - 0
+     - 3,000 ps at the top's pins and 1,000 ps for the top's tree, timed as
+       data to every SE pin and clock-gate test enable (held at 0 in ``func``)
 
 The scan ports carry data only in shift, but they stay timed in the
 functional mode too, so that no path is left untimed. There the top's budget
@@ -494,11 +506,9 @@ has only about 180 ps left after the top's 900 ps.
 Registers
 =========
 
-The map below is release 1.3's. It differs from release 1.2's in two fields
-of the top registers, the version in ``ID`` and ``STATUS.DRAIN_DROPPED``, and
-release 1.3 makes that change by a metal-only ECO on release 1.2's top
-(*Celestine-BND bonding distributor*, section "Release 1.3 change").
-Release 1.2 reads 0x424E_4401 from ``ID`` and 0 from ``STATUS`` bit 8.
+The map below is version 2 (``ID`` bits 7:0). Version 1 (release 1.2,
+``ID`` 0x424E_4401) has no ``STATUS.DRAIN_DROPPED``, and its ``STATUS`` bit 8
+reads 0.
 
 Addresses are byte offsets on the AHB port. Top registers sit at 0x000 to
 0x0FF and carrier *N*'s at 0x400 + 0x100 N, reached over its ``rg_`` bus with
@@ -526,7 +536,7 @@ Top registers
      - ``STATUS``
      - RO, bits 4 and 8 W1C
      - 0
-     - 3:0 sequencer state (``INIT_WALK`` 0, ``RUN`` 1, ``APPORTION`` 2, ``WALK_PAUSE`` 3, ``WALK`` 4, ``PARK`` 5, ``DRAIN_PAUSE`` 6, ``DRAIN`` 7, ``SEED_PAUSE`` 8, ``SEED_WAIT`` 9); 4 ``ZERO_WEIGHTS`` (sticky); 5 ``WEIGHTS_PENDING``; 6 ``SEED_PENDING``; 7 ``PARK_ACTIVE``; 8 ``DRAIN_DROPPED`` (sticky)
+     - 3:0 sequencer state (``INIT_WALK`` 0, ``RUN`` 1, ``APPORTION`` 2, ``WALK_PAUSE`` 3, ``WALK`` 4, ``PARK`` 5, ``DRAIN_PAUSE`` 6, ``DRAIN`` 7, ``SEED_PAUSE`` 8, ``SEED_WAIT`` 9); 4 ``ZERO_WEIGHTS`` (sticky); 5 ``WEIGHTS_PENDING``; 6 ``SEED_PENDING``; 7 ``PARK_ACTIVE``, set exactly in ``PARK``, ``DRAIN_PAUSE`` and ``DRAIN``; 8 ``DRAIN_DROPPED`` (sticky)
    * - 0x008
      - ``HASH_SEED``
      - RW
@@ -541,7 +551,7 @@ Top registers
      - ``EPOCH_TIMEOUT``
      - RW
      - 6,000
-     - bits 19:0, cycles; a write also writes every partition's ``EPOCH_TIMEOUT``
+     - bits 19:0, drain timeout in cycles; a write also writes every partition's ``EPOCH_TIMEOUT`` (the marker timeout)
    * - 0x014
      - ``WEIGHT01``
      - RO
@@ -576,12 +586,12 @@ Top registers
      - ``RX_MALFORMED``
      - counter
      - 0
-     - packets dropped for framing or length
+     - packets dropped for framing or length, counted when the fault is found, which can be before the packet's last beat
    * - 0x048
      - ``PARKED``
      - counter
      - 0
-     - packets written to the park buffer
+     - packets written to the park buffer, counted when a packet's last line is written
    * - 0x04C
      - ``PARK_DROPS``
      - counter
@@ -609,6 +619,10 @@ of a parked packet dropped by the drain timeout, and only a write of 1 to bit
 drain-timeout loss without reading and comparing the counter. A clearing
 write takes effect on the write edge of the access, the second of its four
 ``clk`` edges in ``bnd_regs``.
+
+``ZERO_WEIGHTS`` is set on the edge that takes the all-zero set, two edges
+before ``WEIGHT_ZERO_SETS`` counts it. A clearing write acts on the third of
+the access's four ``clk`` edges, and a set taken on that edge wins.
 
 Carrier registers
 -----------------

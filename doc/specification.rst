@@ -121,7 +121,9 @@ Clocks, modes and resets
      - AHB slave and its half of the bridge
 
 Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes.
-In ``func`` both ``test_mode`` and ``scan_en`` are 0, in ``shift`` both are 1.
+In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
+while the chains shift. ``scan_en`` changes between shift and capture, so
+``shift`` times it as data rather than holding it at a constant.
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV and at FF. The macros
 have only a typical Liberty view, so their delays are derated by 10% and every
 figure that rests on them is an estimate. The partition has only ``clk``.
@@ -191,10 +193,12 @@ of a core reset through a ``sync_cell`` on the core's reset state.
 
 A core reset alone clears queues, the park buffer, the table (back to equal
 weights) and every counter in the ``clk`` domain, and aborts nothing on the AHB
-side but the access in progress, which ends with ERROR. Packets inside the
-block are lost. The integration notes require the controller to resend its
-weights when ``wt_ready`` rises, and ``rst_n`` to clear the transmit chains'
-input stages, since beats in flight are forgotten by the credit counters.
+side but the access in progress, which ends with ERROR. An access that the core
+finished before its reset acted can still be answered OKAY. The reset then
+returns what it wrote to the reset value. Packets inside the block are lost.
+The integration notes require the controller to resend its weights when
+``wt_ready`` rises, and ``rst_n`` to clear the transmit chains' input stages,
+since beats in flight are forgotten by the credit counters.
 
 An AHB reset alone clears the slave and its request flag. An access in progress
 is lost; the master is expected to be in reset with it. The core half finishes
@@ -281,7 +285,8 @@ bytes that ``in_tkeep`` disables, are not key bytes.
 The class is the tag's PCP, else the IPv4 precedence (TOS bits 7:5) or the
 IPv6 traffic class bits 7:5 (bits 3:1 of byte L3), else 0. It indexes the ``CLASS_MAP`` register,
 which gives the carrier class (a value of ``CLASSES`` or more is taken as
-``CLASSES`` - 1).
+``CLASSES`` - 1). A packet takes its class from ``CLASS_MAP`` as it stands when
+its key-end beat is parsed.
 
 Framing
 ~~~~~~~
@@ -412,9 +417,10 @@ Rebuild steps
    Lookups restart only once the last row's new entries sit in the write
    register, four edges after the last read. ``in_tready`` rises while row 127
    is in the last compute stage, so the earliest lookup reads on the edge that
-   writes row 127, and ``park_active`` is set on that edge. A lookup whose row is written on
-   the edge that captures its read address gets the old word from the macro,
-   so the lookup path takes the write register's word instead (the forward).
+   writes row 127. When buckets moved, ``park_active`` is set on that edge. A
+   lookup whose row is written on the edge that captures its read address
+   gets the old word from the macro, so the lookup path takes the write
+   register's word instead (the forward).
    This one-cycle loop through the macro's read data cannot be split. With
    the restart at that point no lookup can need an entry that does not exist
    yet. Restarting right after the last read, as first planned, would let a
@@ -435,8 +441,8 @@ Rebuild steps
    lookup pipeline are empty. Dispatch then empties the park buffer in order to
    the packets' new carriers, starting each packet only when its partition's
    ``wr_room`` bit for its class is set, so the drain never causes a tail drop.
-   If room does not come within ``EPOCH_TIMEOUT`` cycles, that packet is
-   dropped and counted, and every later parked packet for the same carrier is
+   If room does not come within the top's ``EPOCH_TIMEOUT`` cycles, that
+   packet is dropped and counted, and every later parked packet for the same carrier is
    dropped in this drain without waiting again. The timeout of a parked
    packet counts from the read of its header line. ``wr_room`` is registered
    once more in the top, and after starting a parked packet to a partition the
@@ -462,7 +468,8 @@ two cycles later because consecutive data lines alternate between the macros.
 A first beat needs two free lines (header and data).
 A packet that does not fit is dropped at the park tail (the write pointer
 returns to its header) and counted, so ingress never waits on the park buffer.
-A malformed packet is discarded the same way.
+A malformed packet is discarded the same way and counts in neither
+``PARKED`` nor ``PARK_DROPS``.
 
 Marker timeout
 --------------
@@ -470,9 +477,9 @@ Marker timeout
 A marked partition that has not answered within ``EPOCH_TIMEOUT`` cycles
 (register in each partition, written together with the top's) flushes: it
 drops every packet queued ahead of the marker, including the rest of one it
-has started, counts them in ``TIMEOUT_DROPS``, and answers. A started frame is
-closed at the next credit by one last beat with ``eg_tkeep`` = 0 and
-``eg_tuser`` = 1, and nothing is appended to it.
+has started, counts them in ``TIMEOUT_DROPS``, and answers. A started frame
+is closed by one last beat with ``eg_tkeep`` = 0 and ``eg_tuser`` = 1, sent as
+soon as a credit is free, and nothing is appended to it.
 
 Hash seed changes
 -----------------
@@ -642,8 +649,21 @@ Credits
 Each partition counts the beats in flight: sent and not yet returned by an
 ``eg_credit`` pulse, never below zero. It may send a beat while that count is
 below ``CREDIT_LIMIT`` (default 16), so a larger limit takes effect at once. A
-credit returned in the cycle of a send leaves the count unchanged. A 24-cycle
-credit loop needs a limit of at least 24 for full rate.
+credit returned in the cycle of a send leaves the count unchanged.
+
+The credit round trip is the number of cycles from the edge that sends a beat
+to the first edge that can send a beat on its returned credit. The egress
+outputs are registers, and a credit pulse is counted on the edge that ends its
+cycle, so a chain that returns the pulse *D* cycles after the cycle in which
+the beat is on ``eg_tdata`` gives a round trip of *D* + 2. With a round trip
+of *R* and a beat sent on every edge, the count seen by each send holds the
+beats of the last *R* - 1 edges. A limit of *R* therefore keeps one packet at
+full rate, but a grant needs free credits for up to six beats left plus one,
+which is a limit of *R* + 6. With less, the next packet is granted with fewer
+beats left, and its first beat can come after a gap. So 32 bits a cycle need
+a ``CREDIT_LIMIT`` of at least the round trip plus six. For example, a chain
+that returns each credit pulse 24 cycles after its beat gives a round trip of
+26 cycles and needs a limit of at least 32.
 
 Epoch tracker
 ~~~~~~~~~~~~~
@@ -655,28 +675,39 @@ last beat; with none queued it is answered on the next cycle. Only one marker
 is outstanding at a time. While it is outstanding the scheduler serves only
 the classes that still hold packets ahead of it, so those packets stay at the
 front of the egress and a timeout never has to discard a noted packet queued
-behind a later one. Skipped classes keep their deficits. On a timeout the scheduler grants the noted packets
-of each class, ignoring credits and deficits, and the egress discards them one
-line per cycle and returns their blocks; the frame on the wire is closed as
-described above. These grants read the store like any other and leave the deficits
+behind a later one.
+
+A class that the pointer passes while a marker is outstanding or a flush runs
+keeps its deficit, and a visit that was open stays open. When the pointer
+returns, the visit goes on while the head fits. A head that does not fit ends
+the visit, and a new visit starts at once with the quantum, so a class that a
+marker cuts short in mid-visit loses no round.
+
+On a timeout the scheduler grants the noted packets of each class, ignoring
+credits and deficits, and the egress discards them one line per cycle and
+returns their blocks. The frame on the wire is closed as described above.
+These grants read the store like any other and leave the deficits
 unchanged. The abort beat uses one credit. ``ep_done`` may come before the
-abort beat, which still leaves ahead of any later frame, and normal grants wait
-until the discards and the abort beat are done.
+abort beat, which still leaves ahead of any later frame.
 
 During a flush the pointer stays on a class until the cycle after that class's
 last discard grant, and passes every class without a noted packet left in one
-cycle. When the flush has ended, the classes are visited as usual from where
-the pointer stands. A class whose head a flush discarded keeps its deficit. If
-it was not credited on an open visit (its last visit ended with a head that
-did not fit), its next visit adds the quantum in the cycle the pointer arrives
-and grants two cycles later, even when the kept deficit already covers the new
-head. A class credited on a visit that the flush interrupted can grant in the
-cycle the pointer arrives. For example, if the last discard grant of a flush
-takes the head of class 2 in cycle *T* and only class 2 still holds packets,
-the pointer is at class 2 in cycles *T* + 1 + 7\ *n* (``CLASSES`` = 7). An
-uncredited class 2 takes its quantum in the first of these cycles after the
-flush has ended, and its next packet, if it fits, is granted in cycle
-*T* + 3 + 7\ *n* unless the grant rule holds it back.
+cycle. For the pointer, the flush ends with the last discard in the egress,
+and the classes are then visited as usual from where the pointer stands. A
+class that the pointer reaches while the abort beat is still owed waits for it
+and grants after it. A class whose head a flush discarded keeps its deficit.
+If its visit is still open and the new head fits the kept deficit, it can
+grant in the cycle the pointer arrives. If the head does not fit, or the class
+had no open visit (its last visit ended with a head that did not fit), it
+takes the quantum in that cycle and grants two cycles later. Without an open visit
+it takes the quantum even when the kept deficit already covers the new head.
+For example, if the last discard grant of a flush takes the head of class 2
+in cycle *T* and only class 2 still holds packets, the pointer is at class 2
+in cycles *T* + 1 + 7\ *n* (``CLASSES`` = 7). In the first of these cycles
+after the flush has ended, an open visit whose next packet fits grants that
+packet at once. Otherwise class 2 takes its quantum in that cycle, and its
+next packet, if it then fits, is granted in cycle *T* + 3 + 7\ *n*. The grant
+rule can hold back either grant.
 
 Floorplan
 =========
@@ -809,12 +840,12 @@ tree. The first routed one had 21,505, since the stitched scan chains brought
 With seven, the routed partition has 20,894 cells, against about 20,250
 projected for six, so seven comes nearest the planned 21,000.
 
-The top's own logic was planned at about 16,000 placed cells, one estimate
-from the requirements (Size) with no split by unit. The routed top has 23,723,
-counted as sign-off counts placed cells: every instance except the four
-partitions, the three SRAMs, taps and fill, with tie cells included. The table
-below is the plan by unit, taken from the routed database of the clean build
-of c8392c1 (flow of 2af13ba) and from its synthesized netlist. Instance names
+The requirements estimate the top's own logic at about 16,000 placed cells,
+with no split by unit. The routed top has 23,723, counted as sign-off counts
+placed cells: every instance except the four partitions, the three SRAMs, taps
+and fill, with tie cells included. The table below counts them by unit, from
+the routed database of the clean build of c8392c1 (flow of 2af13ba) and from
+its synthesized netlist. Instance names
 keep the RTL hierarchy, so each cell belongs to the unit it sits in. Hold and
 repair buffers that the flow places at the top of the hierarchy are counted
 with the unit whose input they hold or whose output they drive, and the hold
@@ -919,19 +950,18 @@ Of the hold buffers, 952 sit on input ports, four or five for each bit of
 ``ahb_hwdata``. The ports' minimum input delay is 0 at the registers' mean clock
 arrival, so at FF each such path must cover with buffers how late its register
 is clocked against that arrival, late derate included, the 8 ps uncertainty
-and the hold time. The top's own logic is therefore planned at about 23,700
-cells.
+and the hold time. In all, the top's own logic measures about 23,700
+placed cells, well over the estimate of 16,000.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c8392c1, the last commit that changed ``rtl/``
-(``CLASSES`` 7, and the AHB bridge's state registers kept in their written
-encoding). The outline is frozen with it: a partition core of
-176.04 x 94.77 um (die 180.36 x 99.12 um, 52% of the synthesized cells and
-macros over the core) and a die of 259.2 x 414.72 um (107,495 um2), 1.6 times
-taller than wide, holding the column of four partitions with 4.56 um
-channels.
+The RTL was frozen for layout at commit c8392c1 (``CLASSES`` 7, and the AHB
+bridge's state registers kept in their written encoding). The outline was
+frozen with it: a partition core of 176.04 x 94.77 um (die 180.36 x 99.12 um,
+52% of the synthesized cells and macros over the core) and a die of
+259.2 x 414.72 um (107,495 um2), 1.6 times taller than wide, holding the
+column of four partitions with 4.56 um channels.
 
 ECO readiness
 =============
@@ -1082,17 +1112,18 @@ minutes for the partition at four threads.
 Release 1.3 change
 ------------------
 
-Release 1.3 is release 1.2 with two changes to the top's registers, made as
-a metal-only ECO on release 1.2's top after its base layers are frozen. The
-partitions, the top's base layers, placement, pins and outline stay exactly as
-released. ``ID`` reads version 2 (0x424E_4402), and ``STATUS`` bit 8 is the
-sticky ``DRAIN_DROPPED`` (*Celestine-BND interface*, section "Registers"). ``rtl/``
-and ``tb/`` keep release 1.2's sources, so ``make`` rebuilds release 1.2's
-layout from the same commit, and ``eco/rtl.patch`` carries the change of
-``bnd_regs`` and of the testbench.
+Release 1.3 changes two of the top's registers. ``ID`` reads version 2
+(0x424E_4402), and ``STATUS`` bit 8 is the sticky ``DRAIN_DROPPED``
+(*Celestine-BND interface*, section "Registers"). ``rtl/`` and the testbench
+carry both, with ``DRAIN_DROPPED`` as an ordinary register of ``bnd_regs``, so
+a layout built from ``rtl/`` has them in its base netlist.
 
-The new register is a spare flop. It has no reset pin and only ``QN``, so it
-stores the bit itself and the core reset is a term of its ``D``:
+Release 1.3's top was made from release 1.2's as a metal-only ECO after the
+base layers were frozen, so its partitions, base layers, placement, pins and
+outline are exactly release 1.2's. ``eco/rtl.patch`` and ``eco/bnd_top.eco``
+hold that change as it was made on release 1.2's sources and final netlist.
+On that top the new register is a spare flop. It has no reset pin and only
+``QN``, so it stores the bit itself and the core reset is a term of its ``D``:
 
 .. code-block:: text
 
@@ -1146,9 +1177,7 @@ access that the master did not make, or performing one that it was told had
 failed. Core-side registers are in ``bnd_regs``; carrier registers are reached
 over each partition's ``rg_`` bus. Every register is 32 bits and every counter
 wraps. Counter events are registered once before the counter, so a counter
-moves one cycle after its event. ``STATUS.DRAIN_DROPPED`` (release 1.3) is set
-on the same edge as ``DRAIN_DROPS`` would count a drain-timeout drop, and a drop
-wins over a clearing write in the same cycle.
+moves one cycle after its event.
 
 An access takes four ``clk`` edges in ``bnd_regs``: decode, the write (and
 ``rg_sel``), and the answer, which samples ``rg_rdata`` one edge later than
