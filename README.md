@@ -165,28 +165,30 @@ package) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference-model tests; in the background, `signoff run --only lock,design,bench,coverage,mutants` at both levels and `--only lock,design,bench` of the patched top, side by side; beside them the four-state reset check and its self-test, the partition flow through placement with its checks, the floorplan and scan target check and its self-test, and `signoff run --early` at both levels |
-| `make signoff` | both levels to GDS, both whole `signoff` runs, release 1.3's patched top and its whole sign-off beside the top's, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report, the spare-cell report and the shares, and the same own checks on the patched top; writes `build/signoff/make_signoff.txt` |
+| `make ci` | the test command: reference-model tests; in the background, `signoff run --only lock,design,bench,coverage,mutants` at both levels, side by side; beside them the four-state reset check and its self-test, the partition flow through placement with its checks, the floorplan and scan target check and its self-test, and `signoff run --early` at both levels |
+| `make signoff` | both levels to GDS, both whole `signoff` runs, then the scan shift simulation, the reset check on the netlists, flat timing, the flat clock tree, the manufacturability report, the spare-cell report and the shares; writes `build/signoff/make_signoff.txt` |
 | `make carrier-gds`, `make top-gds` | one level through synthesis, floorplan, placement with scan stitching, clock tree, routing, ECO, fill and GDS under `build/flow` |
 | `make top-views` | the partition's LEF and its Liberty views, one corner a session |
-| `make carrier-final`, `make top-final`, `make top-metal-eco-final` | the final database with a summary and picture (the last for the patched top) |
+| `make carrier-final`, `make top-final` | the final database with a summary and picture |
 | `make scansim`, `make xreset`, `make xreset-netlist` | own simulations: scan shift through every chain, four-state reset check |
 | `make flat-timing`, `make clock-tree` | own flat timing and flat clock figures across the hierarchy |
 | `make manufacturability`, `make shares` | manufacturability report; SLVT, utilization and IR-drop sum |
 | `make spares`, `make spares-picture` | spare-cell report of both final databases (functions, share, distance to a group, ties, clocks), and pictures with the groups marked |
-| `make carrier-metal-eco`, `make top-metal-eco` | a metal-only ECO on a level's final database: the spare connections of `eco/<level>.eco` and, when `eco/rtl.patch` holds a change, its synthesised netlist, as the flow variant `build/flow/<level>_metal_eco`, checked by `signoff/<level>_eco.toml`; `make carrier-metal-eco-trial` and `make top-metal-eco-trial` run it with a patch that keeps the function |
 | `make handoff`, `make handoff-selftest` | the views for chip integration under `build/handoff`, each read back, and broken inputs that must fail |
-| `make handoff-eco`, `make handoff-eco-selftest` | release 1.3's patched top under `build/handoff_eco` (GDS, netlist, SPEF, the changed masks, the changed nets, the remaining spares, the partition's views byte for byte release 1.2's), each read back, after `make handoff` |
-| `make scansim-eco`, `make top-targets-eco`, `make xreset-netlist-eco`, `make flat-timing-eco`, `make clock-tree-eco`, `make eco-paths`, `make spares-eco` | the own checks on the patched top; `eco-paths` times every path that the patch made |
-| `make eco-sources` | the patched copy of the sources and the design files under `build/eco`, for the patched bench |
 | `make bump-sources` | the top's IR feed points at the bump sites, written into its sign-off settings from the routed database |
 | `make scansim-selftest`, `make flat-selftest`, `make report-selftest`, `make xreset-selftest`, `make targets-selftest` | broken inputs that each own check must fail on |
-| `make scansim-eco-selftest`, `make targets-eco-selftest`, `make xreset-selftest-eco`, `make flat-selftest-eco`, `make eco-paths-selftest`, `make handoff-eco-selftest` | the same for the checks of the patched top, on its database |
 | `make model` | the two Murphi models of drain-and-move (about four minutes, outside CI) |
 
 Each flow stage depends on a checksum of its inputs, so a stage is redone only
 when the content of a script, setting or earlier database changes. `build/`
 is where every result goes; it may be a link to a cache folder.
+
+Release 1.3's metal-only ECO runs at commit 5bc93da, on release 1.2's layout:
+the ECO stage (`make carrier-metal-eco`, `make top-metal-eco` and their
+trials), the checks and hand-off of the patched top (the `-eco` targets) and
+their self-tests. Its patch, spare connections and bench list are kept in
+`eco/release_1_3/`. These targets are outside `make signoff` and CI, and
+the trials name gates of release 1.2's netlist.
 
 ## Layout
 
