@@ -63,7 +63,8 @@
       "+test=malformed +seed=8",
       "+test=ahb +seed=9",
       "+test=resets +seed=10",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=open_visit +seed=13"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_carrier0"
