@@ -83,14 +83,17 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[3]}]
 
 # scan_en has its budget against clk for the clk chains and against hclk for
 # the hclk chain. The tester drives it for each domain in that domain's cycle,
-# so an edge of one clock never captures it against the other.
+# so a pair of one clock's launch and the other's capture is not a shift
+# timing path. Such a pair is bounded to one shift cycle and has no hold check.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max 3000 $scan_enable
 set_input_delay {*}$core_outside -min 0 $scan_enable
 set_input_delay {*}$ahb_outside -max 3000 -add_delay $scan_enable
 set_input_delay {*}$ahb_outside -min 0 -add_delay $scan_enable
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk]
 
 # Resets
 # rst_n and hrst_n are asynchronous at the pins and enter two-flop

@@ -44,8 +44,8 @@ make targets-selftest
 
 # constraints and taps before routing
 signoff run signoff/bnd_carrier.toml -j "$jobs" --early build/flow/bnd_carrier/3_place.odb
-make top-synth CARRIER_DB=build/flow/bnd_carrier/3_place.odb CARRIER_SPEF=
-signoff run signoff/bnd_top.toml -j "$jobs" --early build/flow/bnd_top/1_synth.v
+make top-synth-netlist CARRIER_DB=build/flow/bnd_carrier/3_place.odb CARRIER_SPEF=
+signoff run signoff/bnd_top.toml -j "$jobs" --early build/flow/bnd_top/1_synth_scan.v
 
 failed=0
 for entry in "${background[@]}"; do
