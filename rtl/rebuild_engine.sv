@@ -331,20 +331,41 @@ module rebuild_engine
   // Surplus and deficit from the bucket counts, then the deficit bounds. The
   // surplus gets a reset although BALANCE loads it before any use, because
   // synthesis merges that load with the countdown, and a four-state netlist
-  // simulation then carries the unknown old value into the loaded count.
+  // simulation then carries the unknown old value into the loaded count. Its
+  // next value is a kept net, so that the reset is the last gate before each
+  // register: merged into the countdown, where the old value meets its own
+  // inverse, the reset left two bits unknown in a four-state netlist
+  // simulation.
+  (* keep *) logic [CARRIERS-1:0][11:0] remaining_next;
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (phase == BALANCE) begin
+        remaining_next[c] = count[c] > target[c] ? count[c] - target[c] : 12'd0;
+      end else if (counted_valid) begin
+        remaining_next[c] = 12'(counted_total[c]) >= remaining[c] ? 12'd0 : remaining[c] - 12'(counted_total[c]);
+      end else begin
+        remaining_next[c] = remaining[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CARRIERS; c++) begin
         remaining[c] <= 12'd0;
       end
-    end else if (phase == BALANCE) begin
+    end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        remaining[c] <= count[c] > target[c] ? count[c] - target[c] : 12'd0;
-        deficit[c]   <= target[c] > count[c] ? target[c] - count[c] : 12'd0;
+        remaining[c] <= remaining_next[c];
       end
-    end else if (counted_valid) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && phase == BALANCE) begin
       for (int c = 0; c < CARRIERS; c++) begin
-        remaining[c] <= 12'(counted_total[c]) >= remaining[c] ? 12'd0 : remaining[c] - 12'(counted_total[c]);
+        deficit[c] <= target[c] > count[c] ? target[c] - count[c] : 12'd0;
       end
     end
   end
