@@ -1120,9 +1120,9 @@ a layout built from ``rtl/`` has them in its base netlist.
 
 Release 1.3's top was made from release 1.2's as a metal-only ECO after the
 base layers were frozen, so its partitions, base layers, placement, pins and
-outline are exactly release 1.2's. ``eco/rtl.patch`` and ``eco/bnd_top.eco``
-hold that change as it was made on release 1.2's sources and final netlist.
-On that top the new register is a spare flop. It has no reset pin and only
+outline are exactly release 1.2's. ``eco/release_1_3/rtl.patch`` and
+``eco/release_1_3/bnd_top.eco`` hold that change as it was made on release
+1.2's sources and final netlist. On that top the new register is a spare flop. It has no reset pin and only
 ``QN``, so it stores the bit itself and the core reset is a term of its ``D``:
 
 .. code-block:: text
@@ -1148,8 +1148,8 @@ or 1 in the answer cycle:
    * - ``acc_rdata[8]``
      - old data or (``stage[2]`` and ``top_hit`` and word 1 and ``drain_dropped``)
 
-The patch ``eco/bnd_top.eco`` takes 14 spares of groups 21 and 31, which
-lie next to ``u_regs``'s read registers. The nets that it reads were traced
+The patch ``eco/release_1_3/bnd_top.eco`` takes 14 spares of groups 21 and
+31, which lie next to ``u_regs``'s read registers. The nets that it reads were traced
 in release 1.2's final netlist, and the patch lists them with their functions
 and the distance of each used spare to the cells that it joins (27 um at
 most). The flop sits on the
