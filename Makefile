@@ -43,6 +43,7 @@ include Makefile.scansim
 include Makefile.report
 include Makefile.handoff
 include Makefile.eco
+include Makefile.classes
 include Makefile.eco_scan
 
 .DEFAULT_GOAL := all

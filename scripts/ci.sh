@@ -33,6 +33,10 @@ run_bg() {
 run_bg carrier_function signoff/bnd_carrier.toml -j "$(( (jobs + 1) / 2 ))" --only lock,design,bench,coverage,mutants
 run_bg top_function signoff/bnd_top.toml -j "$(( (jobs + 1) / 2 ))" --only lock,design,bench,coverage,mutants
 
+# the open-visit case with the partition built for 4 classes, in the background
+make bench-classes VERILATOR_THREADS=2 > "$out/bench_classes.log" 2>&1 &
+background+=("bench_classes:$!")
+
 # four-state reset check and its self-test
 make xreset xreset-selftest
 
