@@ -7,6 +7,7 @@ Celestine-BND integration notes
 .. |final| replace:: clean build of ff63de0
 .. |rel10| replace:: release 1.0 build of 6e75da4
 .. |release| replace:: release 1.1 build (clean build of afc2f67)
+.. |layout| replace:: layout of 282bd70
 
 Celestine-BND comes to the chip as one hard block, ``bnd_top``, placed
 between the Ethernet switch and the four radio transmit chains. Packets enter
@@ -27,8 +28,10 @@ after afc2f67. Measured figures come from the |release| and its hand-off
 views for the model's errors and the flat clock figures, and from earlier
 runs that name their run: the |final| (run record *Closure runs, third clean
 build*) for IR drop, the |build| (run record *Closure runs: budgets, clock
-tree and ECO*) for the clock table and the scan chains, and the |run| (run
-record *make signoff from a clean checkout*) for the rest. The outline and
+tree and ECO*) for the clock table, the |layout| (run record *Open DRR
+visits, scan_en timed in shift, and a layout from rtl/*) for the scan
+chains, and the |run| (run record *make signoff from a clean checkout*) for
+the rest. The outline and
 pins are the same in all of them. The |release| gives the same IR drop
 (0.84% and 1.89%) as the |final|. Each table of measured figures names its
 run.
@@ -441,28 +444,28 @@ Each chain holds the flops of one clock, so the tester clocks chain 3 with
 ``hclk`` and the others with ``clk``. Clock gates pass the clock while
 ``scan_en`` is 1.
 
-.. list-table:: Scan chains, final netlists of the |build|
+.. list-table:: Scan chains, final netlists of the |layout|
    :header-rows: 1
 
    * - Chains
      - Clock
      - Length
-   * - 0 to 2 (top)
+   * - 0 and 1 (top)
      - ``clk``
      - 1,410 each
+   * - 2 (top)
+     - ``clk``
+     - 1,411
    * - 3 (top)
      - ``hclk``
      - 86
-   * - 4N+4 to 4N+6 (partition N)
+   * - 4N+4 to 4N+7 (partition N)
      - ``clk``
-     - 1,081 each
-   * - 4N+7 (partition N)
-     - ``clk``
-     - 1,082
+     - 1,083 each
 
-The longest chain takes 1,410 shift cycles, 14.1 us at 100 MHz. The kit's
+The longest chain takes 1,411 shift cycles, 14.1 us at 100 MHz. The kit's
 scan flop has only an inverting output, so each stage inverts, and a chain of
-odd length (here the first three of each partition) returns its input
+odd length (here chain 2 and all four of each partition) returns its input
 inverted.
 
 ``test_mode`` drives no logic in this netlist. It is buffered at the top and

@@ -157,11 +157,11 @@ ports:
    * - ``bnd_carrier``
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - four on ``clk``
-     - 1,081, 1,081, 1,081 and 1,082 (seven classes)
+     - 1,083 each (seven classes)
    * - ``bnd_top``
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - three on ``clk``, one on ``hclk``
-     - 1,410 each on ``clk``, 86 on ``hclk``
+     - 1,410, 1,410 and 1,411 on ``clk``, 86 on ``hclk``
    * - partition ``N`` in the top
      - ``scan_in[4N+7:4N+4]``, ``scan_out[4N+7:4N+4]``
      - the partition's four
