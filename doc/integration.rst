@@ -7,7 +7,7 @@ Celestine-BND integration notes
 .. |final| replace:: clean build of ff63de0
 .. |rel10| replace:: release 1.0 build of 6e75da4
 .. |release| replace:: release 1.1 build (clean build of afc2f67)
-.. |layout| replace:: layout of 282bd70
+.. |layout| replace:: layout made from 282bd70 (route mend of 4c52754)
 
 Celestine-BND comes to the chip as one hard block, ``bnd_top``, placed
 between the Ethernet switch and the four radio transmit chains. Packets enter

@@ -112,8 +112,8 @@ ECO stage; 634 unused spares in the netlist with their masters, the 14 used
 ones left out; the partition's views equal byte for byte in 18 comparisons;
 GDS, netlist and SPEF read back.
 
-The top's layout pictures (``runs/bnd_top_layout.png``,
-``runs/bnd_top_routed.png``) were drawn by ``make top-metal-eco-final``'s
+The top's layout pictures of this release (``runs/bnd_top_layout.png`` and
+``runs/bnd_top_routed.png`` as committed at 5bc93da) were drawn by ``make top-metal-eco-final``'s
 commands from the development run's patched database, whose final DEF
 equals this build's byte for byte.
 

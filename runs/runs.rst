@@ -422,3 +422,43 @@ taps and macros over the core.
      - not run
      - 0 (drc pass)
      - 74.7%
+   * - :doc:`drr_scan_en`
+     - 454e07a
+     - ``bnd_top``
+     - first layout from ``rtl/`` (made at ed8b24f); ``make signoff``: SIGNOFF PASS, 31 checks, both levels; the reset check failed on the top's netlist (surplus bits unknown through reset)
+     - +6.8
+     - 0
+     - not kept / +10.1
+     - 0 (global route)
+     - 0 (drc pass)
+     - 74.7%
+   * - :doc:`drr_scan_en`
+     - 282bd70
+     - ``bnd_top``
+     - layout again from synthesis after the rebuild engine's reset change; ``make signoff``: SIGNOFF FAIL (routing, lvs, parasitics: ``clk`` and ``clk_tree5134`` without a wire after the ECO; drc: one M2.S.6 marker at a trunk stub)
+     - +5.3
+     - 0
+     - +18.5 / +10.1
+     - 0 (global route)
+     - 1 (M2.S.6)
+     - 74.6%
+   * - :doc:`drr_scan_en`
+     - 4c52754
+     - ``bnd_carrier``
+     - layout made at ed8b24f; ``make signoff``: SIGNOFF PASS, 29 checks
+     - +39.0
+     - 0
+     - +26.9 / +10.1
+     - 0 (global route)
+     - 0 (drc pass)
+     - 55.6%
+   * - :doc:`drr_scan_en`
+     - 4c52754
+     - ``bnd_top``
+     - 282bd70's layout with the route mend; ``make signoff``: SIGNOFF PASS, 31 checks; every own check passes
+     - +4.6
+     - 0
+     - +18.5 / +10.3
+     - 0 (global route)
+     - 0 (drc pass)
+     - 74.6%
