@@ -228,6 +228,16 @@ Figures of this run (sign-off at SS unless named):
   ``wire5139`` 71.2 ps).
 - Mutants: partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20.
 
+The mend's own failures were tried on copies of the ECO's database, by
+hand (8 threads): a list line with five fields stopped it with FLW-0960, an
+unknown net with FLW-0961, and a keep-out over ``_02116_``'s own M1 pin
+``u_rebuild/_09785_/A`` with FLW-0965 after the router had routed the net
+through it (16 min). The failure of a net left without a wire (FLW-0964)
+was not provoked.
+
+A fresh clone of 9d8f6fb with an empty ``HOME`` ran ``.ci/run`` with 6
+jobs, beside the keep-out trial: CI PASS in 19 min 28 s.
+
 ``runs/signoff.csv`` was not renewed: the ``record`` check of both levels
 passed against the figures of 454e07a's run.
 

@@ -34,8 +34,10 @@ scan_en timed in shift, and a layout from rtl/*): SIGNOFF PASS for the
 partition (29 checks) and the top (31 checks), and every own check passes:
 scan shift through all 20 chains, the reset check on RTL and netlists, flat
 timing, the flat clock tree, the manufacturability report, the spare-cell
-report and the shares. The partition's stages are those of its layout at
-ed8b24f (no stage input has changed since). The top's layout is 282bd70's,
+report and the shares. It ran in the working build folder, not a fresh
+clone: the partition's stages are those of its layout at ed8b24f and the
+top's stages up to the timing ECO those of the run at 282bd70, kept because
+no input of theirs has changed since. The top's layout is 282bd70's,
 with the route mend of 4c52754 after its timing ECO (`make top-mend`), which
 routed the trunk nets `clk` and `clk_tree5134` that the ECO had left without
 a wire and moved one signal wire off a trunk stub's corner. The figures
@@ -66,11 +68,12 @@ The last release is 1.3, a metal-only ECO on release 1.2's top, signed off
 under the release bars from a clean build of 78c9c87 (`runs/release_1_3.rst`).
 Releases 1.2 (`runs/release_1_2.rst`) and 1.1 (`runs/release_1_1.rst`)
 were signed off from clean builds too; release 1.0 (`runs/release_1_0.rst`)
-was not signed off, with one own check open. Release 1.3's ECO targets run at 5bc93da (see
-Use).
+was not signed off, with one own check open. Release 1.3's ECO targets
+run at 5bc93da (see Use).
 
 CI runs `.ci/run` on each landed commit; it passed on the landing of ce97b6a
-in 803 s (the aim is 20 minutes).
+in 803 s, and by hand on a fresh clone of 9d8f6fb with an empty `HOME` and
+6 jobs in 1,168 s, beside a routing run (the aim is 20 minutes).
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
